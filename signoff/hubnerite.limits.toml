@@ -59,3 +59,8 @@ fakeregfile_64x64 = 0.8
 [[goal]]
 figure = "bench_block_ref_cycles"
 max = 280
+
+# Outline fixed at RTL freeze: 221.94 x 138.78 um, the bounding box of the notched block
+[[goal]]
+figure = "die_area_um2"
+max = 30801
