@@ -419,6 +419,18 @@ Budgets
        SS. With 5% derates on both clock paths of a register pair, a tree of
        450 ps costs at most about 45 ps of setup where the pair's paths share
        little, and the top's tree is balanced to this latency.
+   * - map macros' write clocks
+     - 25 ps after the read clocks at SS, from the clock-tree stage's estimate.
+       The accumulate stage starts at a map macro's read clock and ends at the
+       same macro's write data. With the two clocks together it missed setup
+       by 9.4 ps at SS in route-2's sign-off, and the flow's figure for the
+       path moved by 8 ps between route-1 and route-2 at the same stage, so
+       the offset is 9.4 + 8 ps rounded up to 25 ps. Every ps of offset is a
+       ps more of hold at the write inputs, which are clocked
+       ``sram_lead`` (40 ps) ahead of the registers' mean and need 50 ps of
+       hold, so their shortest paths from a register must take 35 ps at FF,
+       clock-to-output included, against 98 ps with route-3's single BUFx2
+       (88 ps of offset).
    * - IR drop
      - 2% of each rail from the block's M7 supply pins, with the chip grid's
        M8 crossings as sources, at 2.5 mW a window bank, 1.2 mW a map macro and

@@ -3,6 +3,7 @@
 
 source $::env(HUB_FLOW_DIR)/lib.tcl
 source $::env(HUB_FLOW_DIR)/reports.tcl
+source $::env(HUB_FLOW_DIR)/hold_patch.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -77,6 +78,51 @@ proc hub_tree_registers {net} {
     }
     return $pins
 }
+
+# Registers on branch nets
+# The tree builder hangs a register that lies near a branch straight onto the branch net, whose
+# wire runs the length of its leaf buffers. In route-3 one such register saw 64.8 ps of clock
+# slew at TT, over sign-off's 60 ps. Each one moves to the nearest buffer that the branch drives,
+# so that it lands on a leaf net like the registers around it.
+set branch_moves 0
+foreach net [$block getNets] {
+    set driver [hub_driver $net]
+    if {$driver eq "NULL" || [string match *dbBTerm $driver]
+        || ![string match clkbuf* [[$driver getInst] getName]]} continue
+    set buffers {}
+    set registers {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^BUF} $master] && [[$iterm getMTerm] getName] eq "A"
+            && [[$inst findITerm Y] getNet] ne "NULL"} {
+            lappend buffers $inst
+        } elseif {[regexp {^(SDF|DFF)} $master]} {
+            lappend registers $iterm
+        }
+    }
+    if {![llength $buffers]} continue
+    foreach iterm $registers {
+        lassign [[$iterm getInst] getLocation] x y
+        set best ""
+        foreach buffer $buffers {
+            lassign [$buffer getLocation] buffer_x buffer_y
+            set distance [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]
+            if {$best eq "" || $distance < $best} {
+                set best $distance
+                set nearest $buffer
+            }
+        }
+        puts [format "Branch nets: %s from %s to %s (%.1f um)" [[$iterm getInst] getName] [$net getName] \
+            [[[$nearest findITerm Y] getNet] getName] [expr {$best / double($dbu)}]]
+        $iterm disconnect
+        $iterm connect [[$nearest findITerm Y] getNet]
+        incr branch_moves
+    }
+}
+puts "Branch nets: $branch_moves registers moved to leaf nets"
+estimate_parasitics -placement
 
 set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 
@@ -154,30 +200,62 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 
 # SRAM clocks
-# Each macro is clocked through two buffers of its own: one beside a driver of the register tree
+# Each macro clock is fed through two buffers of its own: one beside a buffer of the register tree
 # below the net that the RTL gave it (for the sums macro, below its unit's gate), so that the tree
 # sees one more input pin, and one beside the macro's clock pins. Every macro input needs 50 ps of
 # hold, and clocking the macros sram_lead before the mean of the registers saves hold buffers on
-# every input, while their read paths gain the same time. The feed point is chosen by an estimate
-# of the two buffers and the wire, and chosen twice more by the error that the last choice measured.
+# every input, while their read paths gain the same time. The lead must hold at FF too, where the
+# chain's wire counts for more than at SS: route-5's first tree chose its feed points by an
+# estimate at SS and clocked a map macro 85 ps after the registers at SS and 94 ps after them at
+# FF. The candidates nearest the target by estimate are therefore each connected and measured at
+# both corners, and the one with the smaller of the two errors at its worse corner is kept. The
+# lead at FF is the one at SS scaled by the ratio of the registers' mean arrivals.
+#
+# The map macros' write clocks run write_offset after their read clocks, through a delay buffer
+# and a buffer of their own that branch off the read clock's chain. The accumulate stage runs in
+# one cycle from a map macro's read clock, through the adder and the forward mux, to the same
+# macro's write data. It missed setup by 9.4 ps at SS in route-2 with the two clocks together.
+# The offset covers that and the 8 ps by which the path moved between builds, and leaves the rest
+# of the time to the write inputs' hold.
 set sram_lead 40.0
+set write_offset 25.0
+set trials 6
 set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 sta::worst_slack_cmd max
-set target [expr {[mean_clock_arrival clk_core slow] - $sram_lead}]
+set mean_slow [mean_clock_arrival clk_core slow]
+set mean_fast [mean_clock_arrival clk_core fast]
+set target_slow [expr {$mean_slow - $sram_lead}]
+set target_fast [expr {$mean_fast - $sram_lead * $mean_fast / $mean_slow}]
 
 proc hub_chain_delay {distance} {
     return [expr {50.0 + 0.2 * $distance}]
 }
 
-set macros {}
+# Arrival at both corners, and the worse of the two errors against the targets in SS terms
+proc hub_chain_error {pin target_slow target_fast scale} {
+    set arrivals [hub_clock_arrivals $pin clk_core]
+    set slow [expr {[dict get $arrivals slow] - $target_slow}]
+    set fast [expr {([dict get $arrivals fast] - $target_fast) * $scale}]
+    return [list [expr {max(abs($slow), abs($fast))}] [dict get $arrivals slow] [dict get $arrivals fast]]
+}
+
+# Feed candidates are taken for every chain before any chain is built, so that no chain is fed
+# from another macro's chain. Only the tree builder's buffers feed a chain.
+set specs {}
+set write_pins [dict create]
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set pins {}
     foreach iterm [$inst getITerms] {
-        set property [odb::dbStringProperty_find $inst "hub_clock_[[$iterm getMTerm] getName]"]
+        set pin_name [[$iterm getMTerm] getName]
+        set property [odb::dbStringProperty_find $inst "hub_clock_$pin_name"]
         if {$property eq "NULL"} continue
-        lappend pins $iterm
         set source [$block findNet [$property getValue]]
+        if {[[$inst getMaster] getName] eq "fakeregfile_128x64" && $pin_name eq "wclk"} {
+            dict set write_pins [$inst getName] $iterm
+            continue
+        }
+        lappend pins $iterm
     }
     if {![llength $pins]} {
         error "SRAM clocks: [$inst getName] has no recorded clock pin"
@@ -186,78 +264,106 @@ foreach inst [$block getInsts] {
     set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
     set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
     set macro [$inst getBBox]
-    set offset [expr {round(4.0 * $dbu)}]
-    set x [expr {$pin_x - [$macro xMin] < [$macro xMax] - $pin_x ? [$macro xMin] - $offset : [$macro xMax] + $offset}]
+    set margin [expr {round(4.0 * $dbu)}]
+    set x [expr {$pin_x - [$macro xMin] < [$macro xMax] - $pin_x ? [$macro xMin] - $margin : [$macro xMax] + $margin}]
 
     set candidates {}
     foreach net [hub_tree_nets $source] {
         set driver [hub_driver $net]
         if {$driver eq "NULL" || [string match *dbBTerm $driver]} continue
+        if {![string match clkbuf* [[$driver getInst] getName]] && $net ne $source} continue
         set arrival [hub_arrival [sta::find_pin "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]]
         if {$arrival eq ""} continue
         lassign [[$driver getInst] getLocation] driver_x driver_y
         set distance [expr {(abs($driver_x - $x) + abs($driver_y - $pin_y)) / double($dbu)}]
-        lappend candidates [list $net [expr {$arrival + [hub_chain_delay $distance]}] $driver_x $driver_y]
+        set estimate [expr {$arrival + [hub_chain_delay $distance]}]
+        lappend candidates [list [expr {abs($estimate - $target_slow)}] $net $driver_x $driver_y]
     }
-    set clock_pin [sta::find_pin "[$inst getName]/[[[lindex $pins 0] getMTerm] getName]"]
-    set last [hub_clock_buffer $buffer_master [lindex $candidates 0 0] $pins $x [expr {$pin_y - [$buffer_master getHeight] / 2}]]
-    set first [hub_clock_buffer $buffer_master [lindex $candidates 0 0] [list [$last findITerm A]] \
-        [lindex $candidates 0 2] [lindex $candidates 0 3]]
-    lappend macros [list $inst $first $candidates $clock_pin]
+    set candidates [lrange [lsort -real -index 0 $candidates] 0 [expr {$trials - 1}]]
+    lappend specs [list $inst $pins $candidates $x $pin_y]
 }
 
-foreach pass {1 2 3} {
-    set report {}
-    foreach entry $macros {
-        lassign $entry inst first candidates clock_pin
-        set error 0.0
-        if {$pass > 1} {
-            set feed [[$first findITerm A] getNet]
-            foreach candidate $candidates {
-                if {[lindex $candidate 0] eq $feed} {
-                    set error [expr {[hub_arrival $clock_pin] - [lindex $candidate 1]}]
-                }
-            }
-        }
-        set ranked [lsort -real -index 0 [lmap candidate $candidates {
-            list [expr {abs([lindex $candidate 1] + $error - $target)}] $candidate
-        }]]
-        lassign [lindex $ranked 0 1] net estimate driver_x driver_y
-        set input [$first findITerm A]
+set chains {}
+foreach spec $specs {
+    lassign $spec inst pins candidates x pin_y
+    set clock_pin [sta::find_pin "[$inst getName]/[[[lindex $pins 0] getMTerm] getName]"]
+    set last [hub_clock_buffer $buffer_master [lindex $candidates 0 1] $pins $x [expr {$pin_y - [$buffer_master getHeight] / 2}]]
+    set first [hub_clock_buffer $buffer_master [lindex $candidates 0 1] [list [$last findITerm A]] \
+        [lindex $candidates 0 2] [lindex $candidates 0 3]]
+    lappend chains [list $inst $first $candidates $clock_pin]
+}
+
+foreach chain $chains {
+    lassign $chain inst first candidates clock_pin
+    set input [$first findITerm A]
+    set best ""
+    foreach candidate $candidates {
+        lassign $candidate estimate net driver_x driver_y
         $input disconnect
         $input connect $net
         $first setLocation $driver_x $driver_y
-        lappend report [list [$inst getName] [$net getName] [expr {$estimate + $error}]]
+        estimate_parasitics -placement
+        sta::worst_slack_cmd max
+        set measured [hub_chain_error $clock_pin $target_slow $target_fast [expr {$mean_slow / $mean_fast}]]
+        if {$best eq "" || [lindex $measured 0] < [lindex $best 0]} {
+            set best [list {*}$measured $candidate]
+        }
     }
-    estimate_parasitics -placement
-    sta::worst_slack_cmd max
-}
-foreach entry $report {
-    puts [format "SRAM clocks: %-50s from %-44s (%.1f ps expected, target %.1f ps)" {*}$entry $target]
-}
-
-# Map macros' write clocks
-# The accumulate stage runs in one cycle from a map macro's read clock, through the adder and
-# the forward mux, to the same macro's write data, and it missed setup by up to 24 ps at SS after
-# routing with the two clocks together. The write clock is taken one delay buffer (about 50 ps
-# at SS) after the read clock. The macro's write inputs lose that time from their hold margin,
-# which the hold repair below restores with buffers on their short paths.
-set skewed {}
-foreach entry $macros {
-    set inst [lindex $entry 0]
-    if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} continue
-    set write_clock [$inst findITerm wclk]
-    set net [$write_clock getNet]
-    lassign [[[hub_driver $net] getInst] getLocation] x y
-    hub_clock_buffer $delay_master $net [list $write_clock] $x $y
-    lappend skewed $inst
+    lassign $best error slow fast candidate
+    lassign $candidate estimate net driver_x driver_y
+    $input disconnect
+    $input connect $net
+    $first setLocation $driver_x $driver_y
+    puts [format "SRAM clocks: %-50s from %-36s %.1f ps at SS, %.1f ps at FF (targets %.1f, %.1f ps)" \
+        [sta::get_full_name $clock_pin] [$net getName] $slow $fast $target_slow $target_fast]
 }
 estimate_parasitics -placement
 sta::worst_slack_cmd max
-foreach inst $skewed {
-    set read [hub_arrival [sta::find_pin "[$inst getName]/rclk"]]
-    set write [hub_arrival [sta::find_pin "[$inst getName]/wclk"]]
-    puts [format "Map write clocks: %s, write clock %.1f ps after the read clock" [$inst getName] [expr {$write - $read}]]
+
+# Write clocks of the map macros
+# The delay buffer's size is chosen by the offset that each size measures.
+set delay_masters [lmap name {BUFx2 BUFx3 BUFx4f HB1xp67 HB2xp67} {
+    [ord::get_db] findMaster ${name}_ASAP7_75t_L
+}]
+set write_report {}
+foreach chain $chains {
+    lassign $chain inst first candidates clock_pin
+    if {![dict exists $write_pins [$inst getName]]} continue
+    set write_pin [dict get $write_pins [$inst getName]]
+    set box [$write_pin getBBox]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set read_last [[[$first findITerm Y] getNet] getITerms]
+    foreach iterm $read_last {
+        if {[$iterm getInst] ne $first} {
+            lassign [[$iterm getInst] getLocation] x y
+        }
+    }
+    set write_last [hub_clock_buffer $buffer_master [[$first findITerm Y] getNet] [list $write_pin] $x \
+        [expr {$pin_y - [$buffer_master getHeight] / 2}]]
+    set delay [hub_clock_buffer [lindex $delay_masters 0] [[$first findITerm Y] getNet] \
+        [list [$write_last findITerm A]] $x $y]
+    set best ""
+    foreach master $delay_masters {
+        $delay swapMaster $master
+        estimate_parasitics -placement
+        sta::worst_slack_cmd max
+        set measured [expr {[hub_arrival [sta::find_pin "[$inst getName]/wclk"]] - [hub_arrival $clock_pin]}]
+        if {$best eq "" || abs($measured - $write_offset) < abs([lindex $best 1] - $write_offset)} {
+            set best [list $master $measured]
+        }
+    }
+    $delay swapMaster [lindex $best 0]
+    lappend write_report [list $inst [lindex $best 0] $clock_pin]
+}
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+foreach entry $write_report {
+    lassign $entry inst master clock_pin
+    set read [hub_clock_arrivals $clock_pin clk_core]
+    set write [hub_clock_arrivals [sta::find_pin "[$inst getName]/wclk"] clk_core]
+    puts [format "Map write clocks: %s, %s delay buffer, write clock %.1f ps after the read clock at SS, %.1f ps at FF (target %.1f ps at SS)" \
+        [$inst getName] [$master getName] [expr {[dict get $write slow] - [dict get $read slow]}] \
+        [expr {[dict get $write fast] - [dict get $read fast]}] $write_offset]
 }
 global_connect
 
@@ -273,7 +379,13 @@ hub_timing_summary $::env(REPORTS_DIR)/4_cts_before_repair.txt
 puts [exec head -4 $::env(REPORTS_DIR)/4_cts_before_repair.txt]
 
 # Repair at both corners, then legalize what it added
+# The platform keeps every *xp* cell out, the kit's hold delay cells (HB1xp67 to HB4xp67) too.
+# They are freed for this repair alone: at FF an HB4xp67 gives about 35 ps where the BUFx2 that
+# the repair takes otherwise gives about 22 ps, in 1.4 times the width.
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_timing_helper
+hub_hold_patch $::env(HOLD_SLACK_MARGIN) 4
+set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 detailed_placement
 global_connect
 estimate_parasitics -placement

@@ -37,6 +37,7 @@ export CORNERS = slow fast
 export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
 export SYNTH_HDL_FRONTEND = slang
+export SYNTH_SCRIPT = $(HUB_FLOW_DIR)/synth.tcl
 export SYNTH_HIERARCHICAL = 0
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc

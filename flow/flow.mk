@@ -23,12 +23,12 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # it, has changed. Each key file is rewritten only when its content differs.
 FLOW_RTL = $(HUB_DESIGN_ROOT)/design.json $(addprefix $(HUB_DESIGN_ROOT)/,$(shell python3 -c \
 	'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(HUB_DESIGN_ROOT)/design.json))
-SYNTH_INPUTS = $(FLOW_RTL) flow/config.mk constraints/flow.sdc
+SYNTH_INPUTS = $(FLOW_RTL) flow/config.mk flow/synth.tcl constraints/flow.sdc
 FLOORPLAN_INPUTS = flow/lib.tcl flow/timing.tcl flow/floorplan_size.tcl flow/pins.tcl flow/floorplan.tcl \
 	flow/macros.tcl flow/pdn.tcl
 GLOBAL_PLACE_INPUTS = flow/global_place.tcl flow/slices.tcl flow/global_place_post.tcl flow/scan_stitch.tcl
 DETAIL_PLACE_INPUTS = flow/connect.tcl flow/detail_place_post.tcl flow/place_report.tcl
-CLOCK_TREE_INPUTS = flow/clock_tree.tcl flow/clock_tree_post.tcl flow/reports.tcl
+CLOCK_TREE_INPUTS = flow/clock_tree.tcl flow/clock_tree_post.tcl flow/hold_patch.tcl flow/reports.tcl
 GLOBAL_ROUTE_INPUTS = flow/global_route.tcl flow/global_route_post.tcl
 DETAIL_ROUTE_INPUTS = flow/route_report.tcl
 ECO_INPUTS = flow/eco_extract.tcl flow/eco.tcl flow/summary.tcl
@@ -149,23 +149,7 @@ route-picture: $(FLOW_RESULTS)/6_final.odb
 	$(ORFS) run RUN_SCRIPT=flow/write_def.tcl HUB_DEF_STAGE=6_final RUN_LOG_NAME_STEM=6_final_def
 	$(PYTHON_EXE) flow/picture.py $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/slices.tsv $(ROUTE_PICTURE) routed
 
-# Hand-off views for the chip integration
-# Each timing view and its parasitics come from a session with that corner alone loaded.
-HANDOFF := $(FLOW_WORK)/handoff
-handoff: $(FLOW_RESULTS)/6_final.gds
-	@mkdir -p $(HANDOFF)
-	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF)/hubnerite.gds
-	cp $(FLOW_RESULTS)/6_final.v $(HANDOFF)/hubnerite.v
-	cp $(FLOW_RESULTS)/scan_chains.tsv $(HANDOFF)/hubnerite_scan_chains.tsv
-	cp constraints/func.sdc $(HANDOFF)/hubnerite_func.sdc
-	cp constraints/shift.sdc $(HANDOFF)/hubnerite_shift.sdc
-	grep -v '^set_driving_cell' constraints/func.sdc > $(FLOW_WORK)/objects/hubnerite_views.sdc
-	for corner in slow fast; do \
-		$(ORFS) CORNERS=$$corner run RUN_SCRIPT=scripts/handoff_timing.tcl HUB_CORNER=$$corner \
-			HUB_VIEW_SDC=$(FLOW_WORK)/objects/hubnerite_views.sdc HUB_HANDOFF=$(HANDOFF) \
-			RUN_LOG_NAME_STEM=handoff_$$corner || exit 1; \
-	done
-	$(ORFS) run RUN_SCRIPT=scripts/handoff_abstract.tcl HUB_HANDOFF=$(HANDOFF) RUN_LOG_NAME_STEM=handoff_abstract
+include flow/handoff.mk
 
 # Sources of the drop analysis, for sign-off
 signoff/hubnerite.power.toml: $(FLOW_RESULTS)/6_final.odb flow/power_sources.tcl
@@ -190,12 +174,13 @@ check-targets: $(FLOW_RESULTS)/6_final.odb
 	python3 scripts/check_targets.py $(FLOW_REPORTS)/6_final_summary.txt $(FLOW_REPORTS)/6_clock_tree.txt
 
 # Sign-off of the routed block: every stage to GDS (the ECO stage included), the hand-off views,
-# the sign-off command on every check, mode and corner, then the project's own checks. Every part
-# runs, and the target fails if any part failed.
+# the sign-off command on every check, mode and corner, then the project's own checks and the
+# checks of the views. Every part runs, and the target fails if any part failed.
 SIGNOFF_FLOW_CHECKS := ci-check check-slices
-SIGNOFF_PROJECT_CHECKS := four-state scan-shift check-targets
-signoff: $(FLOW_RESULTS)/6_final.gds handoff signoff/hubnerite.power.toml
+SIGNOFF_PROJECT_CHECKS := four-state scan-shift check-targets handoff-checks
+signoff: $(FLOW_RESULTS)/6_final.gds signoff/hubnerite.power.toml
 	@status=0; \
+	$(MAKE) --no-print-directory handoff-views || status=1; \
 	signoff run $(SIGNOFF_CONFIG) || status=1; \
 	for check in $(SIGNOFF_FLOW_CHECKS) $(SIGNOFF_PROJECT_CHECKS); do \
 		$(MAKE) --no-print-directory $$check CHECK_ODB=$(FLOW_RESULTS)/6_final.odb || status=1; \

@@ -65,6 +65,32 @@ committed.
      - a database copy with ``m_axis_tdata[0]`` moved into the notch
      - ``FAIL abstract: m_axis_tdata[0] has a shape on M5 in the notch``,
        exit 1
+   * - ``scripts/check_abstract.tcl``
+     - a copy of route-3's abstract LEF with the shape of ``m_axis_tdata[0]``
+       moved 0.024 um east and a 1 x 1 um M3 obstruction put into the notch
+     - ``FAIL abstract: pin m_axis_tdata[0]: LEF shape on M5 at (1.092,
+       138.732) is not in the pin order`` and ``FAIL abstract: an obstruction
+       on M3 reaches into the notch (150.000 90.000 151.000 91.000)``, exit 1;
+       route-3's own LEF passes (321 pins, largest offset 0.000 um)
+   * - ``scripts/check_timing_model.tcl``
+     - route-3's SS model with the arcs of ``s_axis_tdata[5]`` taken out; the
+       SS model as route-3 first wrote it, with the 10 fF port load in the
+       views SDC
+     - ``FAIL timing model ss: s_axis_tdata[5] setup is timed in the flat
+       block (304.1 ps) but not through the model``; ``FAIL timing model ss:
+       m_axis_tdata[0] setup differs by -20.1 ps (flat 397.4, model 377.3)``,
+       exit 1 in both. Route-3's own models fail too (415 problems at SS, 392
+       at FF), every one of them optimistic
+   * - ``scripts/check_scan_chains.py``
+     - route-3's chain list with positions 100 and 101 of chain 3 swapped; the
+       route-3 netlist with the SI of chain 5's flop at position 200 taken
+       from the flop at position 198
+     - ``FAIL scan chains: chain 3: position 100 is
+       u_propagate.u_divider.g_stage[15].quotient_q[17]$_DFF_P_ in the
+       netlist, u_propagate.u_divider.g_stage[16].quotient_q[17]$_DFF_P_ in
+       the list``; ``FAIL scan chains: chain 5: 587 flops in the netlist, 588
+       listed``, exit 1 in both; route-3's own views pass (17 chains, 9,617
+       flops)
 
 On the routed block of route-3, ``scripts/check_floorplan.tcl`` first stopped
 with ``invalid command name "..._p_std__optionalT_odb__Rect_t"``: a routed

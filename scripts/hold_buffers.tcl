@@ -1,0 +1,170 @@
+# Hold buffers of a database after the clock tree, counted by the endpoints that they serve
+# usage: HUB_CHECK_ODB=4_cts.odb HUB_HOLD_TSV=hold_buffers.tsv openroad -exit -no_splash -threads 2 scripts/hold_buffers.tcl
+
+proc hub_fail {message} {
+    puts "FAIL hold_buffers: $message"
+    exit 1
+}
+
+foreach name {HUB_CHECK_ODB HUB_HOLD_TSV} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        hub_fail "$name is not set"
+    }
+}
+set database $::env(HUB_CHECK_ODB)
+if {![file exists $database]} {
+    hub_fail "$database is missing"
+}
+if {[catch {read_db $database} message]} {
+    hub_fail "$database can't be read: $message"
+}
+set block [ord::get_db_block]
+
+# Group of one sink pin
+# The map macros (fakeregfile_128x64) take raddr_in and ren_in on the read clock and every other
+# input (waddr_in, wdata_in, wmask_in, wen_in) on the write clock, which runs one delay buffer
+# later.
+proc hub_sink_group {iterm} {
+    set master [[$iterm getInst] getMaster]
+    set cell [$master getName]
+    set pin [[$iterm getMTerm] getName]
+    if {$cell eq "fakeram_256x128"} {
+        return "window bank inputs"
+    }
+    if {$cell eq "fakeregfile_128x64"} {
+        return [expr {[string match r* $pin] ? "map read inputs" : "map write inputs"}]
+    }
+    if {$cell eq "fakeregfile_64x64"} {
+        return "sums macro inputs"
+    }
+    if {[regexp {^(SDF|DFF|DHL|DLL)} $cell] && $pin in {D SI}} {
+        return "register $pin"
+    }
+    return other
+}
+
+# Kind of a sink pin, for the detail of the other group
+proc hub_sink_kind {iterm} {
+    set master [[$iterm getInst] getMaster]
+    set cell [$master getName]
+    set pin [[$iterm getMTerm] getName]
+    if {[$master isBlock]} {
+        return "macro $pin pins"
+    }
+    if {[regexp {^(SDF|DFF|DHL|DLL)} $cell]} {
+        return "register $pin pins"
+    }
+    if {[string match ICG* $cell]} {
+        return "clock gate $pin pins"
+    }
+    return "logic inputs"
+}
+
+# Sink pins below a net, through buffers and inverters
+proc hub_sinks {net visited} {
+    upvar $visited seen
+    if {[info exists seen($net)]} {
+        return {}
+    }
+    set seen($net) 1
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
+            set output [$inst findITerm Y]
+            if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+                lappend sinks {*}[hub_sinks [$output getNet] seen]
+                continue
+            }
+        }
+        lappend sinks [list [hub_sink_group $iterm] "[$inst getName]/[[$iterm getMTerm] getName]" [hub_sink_kind $iterm]]
+    }
+    foreach bterm [$net getBTerms] {
+        lappend sinks [list other [$bterm getName] ports]
+    }
+    return $sinks
+}
+
+# Hold buffers by group
+set groups {"window bank inputs" "map write inputs" "map read inputs" "sums macro inputs" \
+    "register D" "register SI" other mixed}
+set buffers [dict create]
+set endpoints [dict create]
+set mixes [dict create]
+set other_kinds [dict create]
+set count 0
+foreach inst [$block getInsts] {
+    if {![regexp {^hold[0-9]+$} [$inst getName]]} continue
+    incr count
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+        hub_fail "[$inst getName] ([[$inst getMaster] getName]) drives no net"
+    }
+    array unset visited
+    set sinks [hub_sinks [$output getNet] visited]
+    set found {}
+    foreach group $groups {
+        if {[lsearch -exact -index 0 $sinks $group] >= 0} {
+            lappend found $group
+        }
+    }
+    if {![llength $found]} {
+        set found other
+        lappend sinks [list other "[$inst getName] (no sink)" "unloaded buffers"]
+    }
+    if {[llength $found] > 1} {
+        set group mixed
+        dict incr mixes [join $found " + "]
+    } else {
+        set group [lindex $found 0]
+    }
+    dict incr buffers $group
+    foreach sink $sinks {
+        dict set endpoints $group [lindex $sink 1] 1
+        if {$group eq "other"} {
+            dict set other_kinds [lindex $sink 2] [lindex $sink 1] 1
+        }
+    }
+}
+if {!$count} {
+    hub_fail "$database has no hold buffers (instances named hold<number>)"
+}
+
+# Table
+set rows {}
+set total 0
+foreach group $groups {
+    set number [expr {[dict exists $buffers $group] ? [dict get $buffers $group] : 0}]
+    set reached [expr {[dict exists $endpoints $group] ? [dict size [dict get $endpoints $group]] : 0}]
+    incr total $number
+    lappend rows [list $group $number $reached]
+}
+if {$total != $count} {
+    hub_fail "$total buffers in the table, $count hold buffers in the database"
+}
+lappend rows [list total $count [llength [lsort -unique [concat {*}[lmap group [dict keys $endpoints] {
+    dict keys [dict get $endpoints $group]}]]]]]
+
+if {[catch {open $::env(HUB_HOLD_TSV) w} table]} {
+    hub_fail "can't write $::env(HUB_HOLD_TSV): $table"
+}
+puts $table "# Generated by scripts/hold_buffers.tcl from [file normalize $database]"
+puts $table "group\tbuffers\tendpoints"
+puts [format "%-20s %8s %10s" group buffers endpoints]
+foreach row $rows {
+    puts $table [join $row \t]
+    puts [format "%-20s %8d %10d" {*}$row]
+}
+close $table
+
+# Detail of the mixed and other rows
+dict for {mix number} $mixes {
+    puts "mixed: $number buffers feed $mix"
+}
+set kinds [lsort -integer -decreasing -index 1 [lmap kind [dict keys $other_kinds] {
+    list $kind [dict size [dict get $other_kinds $kind]]}]]
+if {[llength $kinds]} {
+    puts "other: [join [lmap entry $kinds {join [lreverse $entry] { }}] {, }]"
+}
+puts "hold_buffers: $count hold buffers in $database, table in $::env(HUB_HOLD_TSV)"
