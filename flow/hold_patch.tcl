@@ -7,7 +7,13 @@
 
 proc hub_hold_patch {margin rounds} {
     # Endpoints below 0 ps get a cell that takes them to the margin.
-    set cells {HB1xp67_ASAP7_75t_R 12.0 HB2xp67_ASAP7_75t_R 19.0 HB3xp67_ASAP7_75t_R 26.0 HB4xp67_ASAP7_75t_R 33.0}
+    # Delay at FF on a light load and at SS on a slow input, from the kit's Liberty and route-5
+    set cells {
+        HB1xp67_ASAP7_75t_R 12.0 42.0
+        HB2xp67_ASAP7_75t_R 19.0 65.0
+        HB3xp67_ASAP7_75t_R 26.0 90.0
+        HB4xp67_ASAP7_75t_R 33.0 120.0
+    }
     set added 0
     for {set round 1} {$round <= $rounds} {incr round} {
         set paths {}
@@ -26,15 +32,15 @@ proc hub_hold_patch {margin rounds} {
             lassign $path slack pins
             set need [expr {$margin - $slack}]
             set choice ""
-            foreach {name delay} $cells {
-                set choice [list $name $delay]
+            foreach {name delay slow_delay} $cells {
+                set choice [list $name $slow_delay]
                 if {$delay >= $need} break
             }
-            lassign $choice name delay
+            lassign $choice name slow_delay
             foreach pin $pins {
                 if {[get_property $pin direction] ne "input" || [sta::sta_to_db_pin $pin] eq "NULL"} continue
                 set setup [get_property $pin slack_max]
-                if {$setup eq "INF" || $setup >= 2.0 * $delay + 10.0} {
+                if {$setup eq "INF" || $setup >= $slow_delay + 10.0} {
                     dict set edits [get_full_name $pin] [list $pin $name]
                     break
                 }

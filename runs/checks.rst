@@ -73,14 +73,33 @@ committed.
        on M3 reaches into the notch (150.000 90.000 151.000 91.000)``, exit 1;
        route-3's own LEF passes (321 pins, largest offset 0.000 um)
    * - ``scripts/check_timing_model.tcl``
-     - route-3's SS model with the arcs of ``s_axis_tdata[5]`` taken out; the
-       SS model as route-3 first wrote it, with the 10 fF port load in the
-       views SDC
-     - ``FAIL timing model ss: s_axis_tdata[5] setup is timed in the flat
-       block (304.1 ps) but not through the model``; ``FAIL timing model ss:
-       m_axis_tdata[0] setup differs by -20.1 ps (flat 397.4, model 377.3)``,
-       exit 1 in both. Route-3's own models fail too (415 problems at SS, 392
-       at FF), every one of them optimistic
+     - route-3's delivered SS model with the setup band of ``reg_addr[2]``
+       taken off again; the delivered SS model with the arcs of
+       ``s_axis_tdata[5]`` taken out
+     - ``FAIL timing model ss: reg_addr[2] setup is 37.7 ps optimistic (flat
+       1543.7, model 1581.4)``; ``FAIL timing model ss: s_axis_tdata[5] setup
+       is timed in the flat block (304.1 ps) but not through the model``,
+       exit 1 in both. The SS model with 100 ps more hold on ``reg_we``
+       passes with ``WARN timing model ss: reg_we hold is 101.9 ps
+       pessimistic``
+   * - ``scripts/check_timing_model.tcl``, route-3's models before and
+       after the guard bands
+     - the SS and FF models as write_timing_model wrote them, judged as
+       delivered views
+     - ``timing model ss: FAIL, 460 problems`` and ``timing model ff: FAIL,
+       459 problems``, every one of them optimistic (input setup up to 37.7
+       ps, input hold up to 29.3 ps). Route-3's delivered models pass with no
+       warning, and the closest port reads 0.3 ps pessimistic (hold of
+       ``scan_out[6]`` at FF)
+   * - ``scripts/handoff_margin.py``
+     - copies of route-3's raw SS model with one ``values`` attribute split
+       over two lines, and with the setup arc of ``rst_core_n`` typed
+       ``recovery_rising``; a copy of the FF comparison table without the
+       hold row of ``reg_we``
+     - ``FAIL margin: ... line 1860: does not parse: values( \``; ``FAIL
+       margin: ... line 324: pin rst_core_n has an arc of type
+       recovery_rising``; ``FAIL margin: ... no hold measurement of input
+       reg_we``, exit 1 and no view written in every case
    * - ``scripts/check_scan_chains.py``
      - route-3's chain list with positions 100 and 101 of chain 3 swapped; the
        route-3 netlist with the SI of chain 5's flop at position 200 taken
