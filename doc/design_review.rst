@@ -162,3 +162,60 @@ those of design.json.
        inverted word on a read of the word being written.
      - ``case=saturate`` and ``case=workload``, with the project's macro
        model
+   * - R3-1
+     - medium
+     - route-3's tree stage placed 4,451 hold buffers, 8% of the cells, and
+       they were put down to the map macros' write clock, 88 ps after the
+       read clock, without a breakdown. That offset was larger than the
+       accumulate stage needs.
+     - The hold buffers are counted by endpoint group
+       (``scripts/hold_buffers.tcl``). Only 100 of route-3's served the map
+       write inputs, and 2,692 served scan inputs. The write clock now runs
+       25 ps after the read clock, the offset derived in Budgets, the SRAM
+       clocks are placed by measurement at SS and FF, and the hold repair
+       may use the kit's hold delay cells.
+     - the breakdown table in runs/route-5.rst, and route-6's count
+       (2,710 and 7 patch cells)
+   * - R3-2
+     - medium
+     - The ``rtl`` pending row had no own check standing in for the proof
+       that it left open.
+     - The first registers without a partner were the synchronizers' second
+       stages, which synthesis renamed when it widened their arrays, and the
+       rest read them. Synthesis now keeps every register's RTL name, and
+       sign-off's ``rtl`` check passes, so no row and no stand-in remain.
+     - sign-off's ``rtl`` check in route-5 and route-6 (runs/route-5.rst)
+   * - R3-3
+     - low
+     - The README gave setup as "+2.2 ps in both modes", although shift runs
+       at 10 ns.
+     - The README gives the worst setup and hold slack of each mode at each
+       corner, with start and end point, from the sign-off timing reports
+       (``scripts/slack_table.py``).
+     - the README's timing table from route-6's sign-off
+   * - R3-4
+     - low
+     - The floorplan check's part that finds routed wires in the notch had
+       not been seen failing on a damaged input.
+     - A database copy with one M4 segment in the notch
+       (``scripts/damage_notch_wire.tcl``) fails it.
+     - runs/checks.rst
+   * - R4-1
+     - medium
+     - The block's abstract and timing models had no check against the
+       layout they describe, so a wrong port arc, a pin off its edge or an
+       obstruction in the notch would reach the chip unnoticed.
+     - ``make handoff`` checks the LEF against the die, the netlist's ports
+       and the pin order, the Liberty models against the flat block timed
+       with its SPEF (and guard-bands them, since the model writer leaves
+       the derates aside), and the chain list against the netlist.
+     - ``scripts/check_abstract.tcl``, ``scripts/check_timing_model.tcl``,
+       ``scripts/check_scan_chains.py``, each seen failing in
+       runs/checks.rst
+   * - R4-2
+     - low
+     - The README listed the hand-off views as built by ``make handoff``
+       without the run and commit that they come from.
+     - ``make handoff`` writes ``MANIFEST.tsv`` with each view's size,
+       SHA-256, run and commit.
+     - route-6's manifest

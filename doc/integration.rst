@@ -3,16 +3,20 @@ Hubnerite-LA integration notes
 
 Hubnerite-LA is delivered as one flat ASAP7 hard macro, one instance in each
 encoder core. These notes give what the core's integrator needs to place,
-supply, clock and time it. The ports and their behaviour are in the interface
-specification, and the floorplan and budgets in the block specification.
+supply, clock, time and test it. The ports and their behaviour are in the
+interface specification, and the floorplan and budgets in the block
+specification. Every figure here comes from run route-6 (commit edbe36e),
+the run that the README reports. Figures on paths through an SRAM, and the
+power and drop figures, rest on the macros' typical-only views and are
+estimates.
 
 Views
 -----
 
 ``make handoff`` builds every view from the final database into
-``build/flow/handoff/``. Each timing view and its parasitics come from a
-session with that corner alone loaded, so the fast view has the fast
-clock-to-output delays.
+``build/flow/handoff/`` and writes ``MANIFEST.tsv`` beside them, with each
+file's size, SHA-256, and the run and commit that it comes from. The views
+are not kept in the repository.
 
 .. list-table::
    :header-rows: 1
@@ -26,10 +30,10 @@ clock-to-output delays.
    * - ``hubnerite.lef``
      - abstract: pins, and obstructions on M1 to M7 over the L-shaped floor
        with the notch left free
-   * - ``hubnerite_ss.lib``, ``hubnerite_ff.lib``
-     - timing models at SS (0.63 V, 100 C) and FF, written from the
-       functional SDC without a driving cell and with no source latency, so
-       that the clock arrival in them is the block's own insertion delay
+   * - ``hubnerite_ss.lib``
+     - timing model at SS (0.63 V, 100 C), the view for setup at the chip
+   * - ``hubnerite_ff.lib``
+     - timing model at FF, the view for hold at the chip
    * - ``hubnerite_ss.spef``, ``hubnerite_ff.spef``
      - parasitics of the final layout (ASAP7 has one set of extraction rules,
        so the two hold the same RC)
@@ -43,21 +47,61 @@ clock-to-output delays.
      - pin order: each pin's edge, its position along the edge, its layer and
        its centre
 
+Each timing model is written in a session with its corner alone loaded, from
+the functional SDC without driving cells or port loads, and with no source
+latency, so the clock arrival in its arcs is the block's own insertion
+delay. The writer keeps one delay for each output arc and leaves the block's
+5% derates aside. Every constraint and clock-to-output table has therefore
+been shifted by a guard band measured against the flat block with its SPEF
+under the same port budgets, and the figure is given in a comment at the
+head of each pin. Use ``hubnerite_ss.lib`` for setup and
+``hubnerite_ff.lib`` for hold, and apply the chip's derates to the model as
+to any cell, as the check of the views does. The largest bands in route-6
+were 41 ps on an input's setup (``reg_addr[7]``), 38 ps on an input's hold (``reg_addr[0]``) and 12 ps on an output's clock-to-output delay at SS, and 27, 22 and 17 ps at FF.
+
+The reset inputs ``rst_core_n`` and ``rst_reg_n`` are timed inside the block
+by ``set_max_delay 1000 -ignore_clock_latency`` from the reset source, which
+no Liberty arc can express. Keep that constraint at the chip. Timed as
+clocked inputs through the models, the resets read pessimistic.
+
 Outline and pins
 ----------------
 
 The die is 221.94 x 138.78 um with its origin at the lower-left corner. The
-northeast notch of 77.65 x 55.62 um is left to the core's reference-fetch
-cache. Nothing of the block is placed or routed there, and the LEF has no
-obstruction and no pin in it, but the LEF's ``SIZE`` is the bounding box, so
-a placer that treats macros as rectangles must be told that the notch is
-free.
+northeast notch, from (144.29, 83.16) to (221.94, 138.78) um, is left to the
+core's reference-fetch cache. Nothing of the block is placed or routed there,
+and the LEF has no obstruction and no pin in it. The LEF's ``SIZE`` is the
+bounding box, so a placer that treats macros as rectangles must be told that
+the notch is free, for example by placing the cache there by hand before the
+block and giving the block a placement that does not move, or by cutting the
+notch out of the block's blockage and halo.
 
-The input stream's pins are on the west edge, the output stream's on the
-north edge west of the notch, and the register port, clocks, resets, scan and
-test pins on the south edge. No pin is on the two notch faces or on the east
-edge. Signal pins are on M4 on the west edge and on M5 on the north and
-south edges, on the routing tracks, in bus order.
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - layer
+     - ports
+   * - west
+     - 134
+     - M4
+     - input stream
+   * - north, west of the notch
+     - 69
+     - M5
+     - output stream
+   * - south
+     - 118
+     - M5
+     - register port, clocks, resets, scan and test
+   * - east and both notch faces
+     - 0
+     -
+     -
+
+Pins are on the routing tracks, in bus order along their edge.
+``hubnerite_pins.txt`` gives each one.
 
 Supplies
 --------
@@ -71,26 +115,24 @@ connect with vias.
 The static drop was analysed with the chip's M8 grid assumed as horizontal
 straps 1.6 um wide, VDD and VSS alternating every 10.8 um, with the first VDD
 strap 5.4 um above the block's origin. Each crossing of an M8 strap with a
-block strap of the same net is a source (``signoff/hubnerite.power.toml``,
-written from the routed block by ``flow/power_sources.tcl``). The block's
-share of the 2% limit is taken from those pins; the chip grid's own drop
-above them is the chip's budget. A chip grid with a coarser pitch gives fewer
-sources and more drop inside the block. In run route-3 the block drew
-58.6 mW at TT on the workload run, with the macros at their estimated
-power, and dropped 1.80% on VDD and 1.73% on VSS, both at the map macro
-``u_propagate.g_map[0]``.
+block strap of the same net is an ideal source (119 on VDD, 106 on VSS,
+``signoff/hubnerite.power.toml``, written from the routed block by
+``flow/power_sources.tcl``). The block's own drop from those pins is 1.81%
+on VDD and 1.73% on VSS, both at the map macro ``u_propagate.g_map[0]``, of
+the 2% that the specification allows, so the chip's grid above the pins may
+drop the rest. A chip grid with a coarser pitch gives fewer sources
+and more drop inside the block.
+
+The block draws 58.6 mW at TT on the workload run, with the macros at their
+estimated power (35.8 mW of it).
 
 Clocks and resets
 -----------------
 
 ``clk_core`` (1.0 GHz) and ``clk_reg`` (200 MHz) are asynchronous. Each has
-its own tree inside the block. The top's trees must deliver each clock to
+its own tree inside the block. The chip's trees must deliver each clock to
 the block's pin so that the block's port registers see their clock near the
-mean arrival that the timing models give.
-
-In run route-3 the mean clock arrival at the registers, from the clock pin,
-was as follows. The timing models include it in their arcs (``m_axis_tvalid``
-rises 498 ps after ``clk_core`` in the SS model at the smallest load).
+mean arrival below, which the timing models include in their arcs.
 
 .. list-table::
    :header-rows: 1
@@ -99,34 +141,133 @@ rises 498 ps after ``clk_core`` in the SS model at the smallest load).
      - SS
      - TT
      - FF
-   * - ``clk_core``
-     - 347.5 ps
-     - 259.7 ps
-     - 211.2 ps
-   * - ``clk_reg``
-     - 105.1 ps
-     - 79.8 ps
-     - 65.6 ps
+   * - ``clk_core``, mean arrival at the registers
+     - 351.8 ps
+     - 262.6 ps
+     - 213.2 ps
+   * - ``clk_reg``, mean arrival at the registers
+     - 110.0 ps
+     - 82.5 ps
+     - 67.0 ps
 
 ``rst_core_n`` and ``rst_reg_n`` are active low and are synchronized inside
-the block, each by two flip-flops in its own domain. Each must be held low
-for at least four cycles of its own clock. A reset of one domain alone is
-allowed at any time, with the outcomes given in the interface specification.
-
-Scan
-----
-
-Every register is a scan flop, in 17 chains stitched by placement: chains 0
-to 15 on ``clk_core`` and chain 16 on ``clk_reg``, each shifting on its own
-clock. ``scan_en`` selects shift and ``test_mode`` opens the clock gates and
-bypasses the reset synchronizers. In functional use both are tied low.
-Because the ASAP7 scan flop has only an inverted output, a chain gives its
-pattern back inverted when it has an odd number of flops.
-``hubnerite_scan_chains.tsv`` lists each chain's flops in shift order.
+the block, each by two flip-flops in its own domain, so a reset takes effect
+at the second rising clock edge after the pin falls and ends at the second
+after it rises. Each must be held low for at least four cycles of its own
+clock, and both are applied at power-up. A reset of one domain alone is
+allowed at any time, with the outcomes given in the interface specification
+(Resets of one domain alone). The host software must keep the interface
+specification's host rules (Host rules): push a job that reads cost records
+or a map only after the jobs that write them are counted in ``done_count``
+and the write DMA has stored their last beat, keep a map of zeros for a
+frame that no propagate job has written, push ``COMMAND`` only while
+``credits`` is above 0, flush both DMA channels after a core reset alone,
+and read a frame slot's sums only after a search job has written it.
 
 Timing at the boundary
 ----------------------
 
 Both streams take 400 ps of the 1,000 ps period outside the block, in and
 out, and the register port 2.5 ns of its 5 ns period. Every stream input is
-registered at the pin, and every output is driven from a flip-flop.
+registered at the pin, and every output is driven from a flip-flop. The
+budgets count from the mean clock arrival above, and the port registers lie
+within 20.9 ps of it at every corner (sign-off allows 50 ps on ``clk_core``). The block
+was closed to these budgets with a BUFx4 driving each input and 10 fF on
+each output. Its worst slack in route-6:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - check
+     - slack (ps)
+     - start point
+     - end point
+   * - func
+     - SS
+     - setup
+     - 11.3
+     - ``u_propagate.g_map[0].u_map.u_macro/rdata_out[25]``
+     - ``u_propagate.g_map[0].u_map.u_macro/wdata_in[24]``
+   * - func
+     - SS
+     - hold
+     - 3.5
+     - ``u_search.sums_write$_SDFF_PP0_/QN``
+     - ``u_decide.product_top_q[2]$_SDFFE_PP0P_/SI``
+   * - func
+     - TT
+     - setup
+     - 184.7
+     - ``m_axis_tready``
+     - ``u_stream_out.m_axis_tdata[2]$_DFFE_PP_/D``
+   * - func
+     - TT
+     - hold
+     - 4.6
+     - ``u_search.sums_write$_SDFF_PP0_/QN``
+     - ``u_decide.product_top_q[2]$_SDFFE_PP0P_/SI``
+   * - func
+     - FF
+     - setup
+     - 269.8
+     - ``m_axis_tready``
+     - ``u_stream_out.m_axis_tdata[2]$_DFFE_PP_/D``
+   * - func
+     - FF
+     - hold
+     - 0.3
+     - ``u_search.u_window.lane_window[795]$_DFF_P_/QN``
+     - ``u_search.g_lane[8].u_lane.difference_q[53]$_DFF_P_/SI``
+   * - shift
+     - SS
+     - setup
+     - 66.5
+     - ``rst_core_n``
+     - ``u_search.reference_sum_q[9]$_SDFFE_PP0P_/D``
+   * - shift
+     - SS
+     - hold
+     - 3.5
+     - ``u_search.sums_write$_SDFF_PP0_/QN``
+     - ``u_decide.product_top_q[2]$_SDFFE_PP0P_/SI``
+   * - shift
+     - TT
+     - setup
+     - 289.7
+     - ``rst_core_n``
+     - ``u_search.reference_sum_q[9]$_SDFFE_PP0P_/D``
+   * - shift
+     - TT
+     - hold
+     - 4.6
+     - ``u_search.sums_write$_SDFF_PP0_/QN``
+     - ``u_decide.product_top_q[2]$_SDFFE_PP0P_/SI``
+   * - shift
+     - FF
+     - setup
+     - 411.6
+     - ``rst_core_n``
+     - ``u_search.reference_sum_q[9]$_SDFFE_PP0P_/D``
+   * - shift
+     - FF
+     - hold
+     - 0.3
+     - ``u_search.u_window.lane_window[795]$_DFF_P_/QN``
+     - ``u_search.g_lane[8].u_lane.difference_q[53]$_DFF_P_/SI``
+
+Scan
+----
+
+Every register is a scan flop, in 17 chains stitched by placement. Chains 0
+to 15 hold 588 flops each on ``clk_core``, and chain 16 holds 209 on
+``clk_reg``, each shifting on its own clock at 100 MHz (the shift mode's
+10 ns period). ``scan_en`` selects shift and ``test_mode`` opens the clock
+gates and bypasses the reset synchronizers. In functional use both are tied
+low. ``scan_in[k]`` and ``scan_out[k]`` are chain k's ends, and each
+``scan_out`` is driven by a buffer. Because the ASAP7 scan flop has only an
+inverted output, a chain gives its pattern back inverted when it has an odd
+number of flops (chain 16). ``hubnerite_scan_chains.tsv`` lists each chain's
+flops in shift order, and the shift simulation of the block reads its chains
+from it.

@@ -377,6 +377,20 @@ at 16 lanes every lane is active in both passes, so the 16 lane enables are
 always equal, and no lane gate ever stops one lane while another runs. The
 per-lane gates pay off only at lane counts that leave lanes idle in a pass.
 
+The tree builder makes one tree for each clock, with leaf clusters of at most
+12 registers within 16 um. Registers that it leaves on a branch net, whose
+wire runs the length of the leaf buffers below it, are moved to the nearest
+of those buffers, because one such register saw 64.8 ps of clock slew at TT
+in route-3. The SRAM clock pins are taken off the tree and hung on it again
+through two buffers each, fed from the tree buffer whose measured arrival
+brings the macro 40 ps ahead of the registers' mean at SS and the same share
+of the mean ahead at FF. The lead saves hold buffers at every macro input,
+which needs 50 ps of hold, and the read paths gain it. The map macros' write
+clocks branch off their read clocks through one delay buffer (see Budgets).
+Hold is repaired after the tree with the kit's hold delay cells allowed, and
+a hold miss that the repair leaves gets a delay cell on its own short path,
+where a buffer at the endpoint would break the endpoint's setup.
+
 Budgets
 -------
 

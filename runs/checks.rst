@@ -114,5 +114,34 @@ committed.
 On the routed block of route-3, ``scripts/check_floorplan.tcl`` first stopped
 with ``invalid command name "..._p_std__optionalT_odb__Rect_t"``: a routed
 wire's bounding box comes back from odb as an optional that Tcl cannot read.
-The wire check now reads every shape of every wire. Its part on routed wires
-in the notch has not been seen to fail on a damaged input.
+The wire check now reads every shape of every wire.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 42 30
+
+   * - check
+     - damaged input
+     - result
+   * - ``scripts/check_floorplan.tcl``, routed wires in the notch
+     - a copy of route-3's final database with a net ``hub_notch_damage``
+       carrying one M4 segment from (178.114, 110.970) to (188.114, 110.970)
+       um, inside the notch (written by ``scripts/damage_notch_wire.tcl``)
+     - ``FAIL keep-outs: 1 problems: wire of hub_notch_damage crosses the
+       notch``, ``check_floorplan: 6 passed, 1 failed``; the undamaged copy
+       gives ``PASS keep-outs: notch empty and obstructed on M1 to M7, 7
+       macro halos clear`` and 7 passed. Only a segment wholly inside the
+       notch was tried, not one that crosses its edge or a via
+   * - ``scripts/hold_buffers.tcl``
+     - route-3's placed database, which has no hold buffers; a copy of
+       route-3's tree database with ``hold6394/Y`` disconnected
+     - ``FAIL hold_buffers: ... has no hold buffers (instances named
+       hold<number>)``; ``FAIL hold_buffers: hold6394 (BUFx2_ASAP7_75t_R)
+       drives no net``, exit 1 in both
+   * - ``scripts/slack_table.py``
+     - copies of route-3's sign-off folder with a slack line made
+       unreadable, a hold report removed, a setup report emptied of paths,
+       the worst setup path removed, and a start line run together
+     - ``FAIL slack_table: ... unexpected line``; ``No such file or
+       directory``; ``no path parsed``; ``worst slack 0.0024 ns, report.json
+       gives 0.002164 ns``; ``unexpected line``, exit 1 in every case

@@ -4,7 +4,7 @@ Runs
 One row for every run of the physical flow that decided something. Setup figures are at
 the slow corner (SS, 0.63 V, 100 C) with 5% derates and 30 ps of uncertainty, and they rest
 on typical-only SRAM views derated by 10%, so they are estimates. Figures of place-1 and
-route-1 are the flow's own; those of route-2 and route-3 are sign-off's.
+route-1 are the flow's own; those of route-2, route-3, route-5 and route-6 are sign-off's.
 
 .. list-table::
    :header-rows: 1
@@ -59,4 +59,21 @@ route-1 are the flow's own; those of route-2 and route-3 are sign-off's.
      - 0
      - ECO: 181 router markers, then DRT-1231
      - 8,381
-
+   * - `route-5 <route-5.rst>`_
+     - GDS, full sign-off on a copy (FAIL: only the pending row of the clock
+       slew, whose miss was gone)
+     - +13.5
+     - 0
+     - +0.6 ps at FF
+     - 0
+     - 0 router markers; DRC and LVS clean beyond the stock markers
+     - 8,278
+   * - `route-6 <route-6.rst>`_
+     - the clean build: GDS, hand-off views, full sign-off (SIGNOFF PASS),
+       every project check passed
+     - +11.3
+     - 0
+     - +0.3 ps at FF
+     - 0
+     - 0 router markers; DRC and LVS clean beyond the stock markers
+     - 8,278

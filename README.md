@@ -7,71 +7,116 @@ newest frame to the oldest to propagate costs, and issues a decision record
 for each frame. It is built as one flat ASAP7 hard macro for 1.0 GHz, with
 16 search lanes, about 50,000 standard cells and seven SRAM macros.
 
-The design is not signed off. Run route-3 (commit d36ea9d) took it from an
-empty build folder to GDS and the hand-off views. A full sign-off run on its
-database, with its figures recorded in runs/signoff.csv, gives SIGNOFF OPEN:
-27 checks pass, and two stay open in signoff/pending, one register's clock
-slew at TT (64.8 ps against 60 ps) and the register matching of the
-netlist-to-RTL proof. What is closed and what is open is listed below.
+The block is signed off. Run route-6 (commit edbe36e) rebuilt it with
+`make signoff` from a clean clone with an empty build folder, and the
+sign-off command ended `SIGNOFF PASS hubnerite: 29 passed`, with every
+check of the project's own passing on the same database. The run is
+recorded in runs/route-6.rst.
 
-![routed layout, run route-3](runs/route-3.png)
+![routed layout, run route-6](runs/route-6.png)
+
+## Release 1.0
+
+Release 1.0 is commit edbe36e, built by run route-6. Its figures are in
+runs/signoff.csv, recorded by a sign-off run of its own on route-6's
+database. `signoff run signoff/hubnerite.toml --release` on that
+database, run once, ended `SIGNOFF PASS hubnerite: 29 passed` (runs/route-6.rst).
+Signed off: every check of the sign-off command in both modes at SS, TT
+and FF, and every check of the project's own. Nothing is open.
+
+The hand-off views (GDS, abstract LEF, SS and FF Liberty models, SPEF,
+scan-inserted netlist, the SDC of each mode, the scan chain list and the pin
+order) are built by `make handoff` from the final database into
+build/flow/handoff/, with `MANIFEST.tsv` giving each file's size, SHA-256,
+run and commit. doc/integration.rst is what the core's integrator reads.
+Figures on paths through an SRAM, power and IR drop rest on the macros'
+typical-only views and are estimates.
 
 ## Targets
 
-Figures come from the run named beside them. Timing through an SRAM rests on
-the macros' typical-only views, derated by 10%.
+Every figure below comes from run route-6 at commit edbe36e, from the
+sign-off command or the project check named beside it.
 
-| target | requirement | measured | run |
+| target | requirement | measured | source |
 |---|---|---|---|
-| function | bit-exact against the model on the five-frame run | all eleven bench runs pass, every output beat compared, on the RTL and on the synthesized and final netlists | route-3 sign-off (bench, gatesim) |
-| cycles per block and reference | at most 280 | 261 | route-3 sign-off (`case=workload`) |
-| search lanes | 16 planned, 12 to 32 accepted | 16 (`LANES`, nearest 50,000 cells) | place-1 |
-| standard cells | about 50,000 (estimate) | 49,199 after synthesis, 55,054 placed and routed | route-3 |
+| function | bit-exact against the model on the five-frame run | all eleven bench runs pass, every output beat compared, on the RTL and on the synthesized and final netlists | sign-off bench, gatesim |
+| cycles per block and reference | at most 280 | 261 | sign-off bench (`case=workload`) |
+| search lanes | 16 planned, 12 to 32 accepted | 16 (`LANES`, nearest 50,000 cells) | doc/plan.rst |
+| standard cells | about 50,000 (estimate) | 49,321 after synthesis, 52,718 placed and routed | sign-off size, placement |
 | 4K frame rate | at least 60 frames/s | 8,160 x 4 x 261 cycles = 8.52 M, 117 frames/s (derived) | `case=workload` |
-| core clock, setup at SS | 1.0 GHz | +2.2 ps in both modes (worst: input stream skid register) | route-3 sign-off |
-| core clock, hold at FF | met | +1.3 ps | route-3 sign-off |
-| register clock | 200 MHz | met in both modes at every corner | route-3 sign-off |
-| uncertainty, OCV | 30 ps setup, 8 ps hold, 5% derates | in both SDCs (sign-off sdc check passes) | route-3 sign-off |
-| stream budgets | 400 ps in and out | in the SDC; port skew 16.5 ps of 50 ps at SS | route-3 sign-off |
-| register port budgets | 2.5 ns in and out | in the SDC; port skew 4.9 ps of 250 ps at SS | route-3 sign-off |
-| outline | 1.6:1, northeast notch 35% x 40%, fixed at RTL freeze | 221.94 x 138.78 um (30,801 um2), notch 77.65 x 55.62 um | route-3 |
-| starting utilization | 54% | 53.8% of the L-shaped floor; 59.2% placed and routed | route-3 (`make ci-check`) |
-| pin edges | streams west and north, registers south, none on the notch | west 134, north 69, south 118, east 0, none on a notch face | route-3 (`make ci-check`) |
-| routing layers | M1 to M7, M8 and M9 left to the chip | signals on M2 to M7, supply pins on M7, 0 router markers | route-3 sign-off |
-| SLVT share | at most 35% of cells | 7.2% of 55,054 cells | route-3 (`scripts/check_targets.py`) |
-| clock trees | skew within 80 ps, insertion by 450 ps at SS | `clk_core` 302.5 to 367.2 ps at SS (64.7 ps), `clk_reg` 7.3 ps | route-3 (`scripts/check_targets.py`) |
-| clock slew | sign-off's 60 ps at TT | 64.8 ps at one register, all others within | route-3 sign-off (open) |
-| scan | full scan, gating per lane and unit | 17 chains, 9,617 flops, every chain flushed in simulation; 22 clock gates | route-3 (`make scan-shift`) |
-| four-state reset | no unknown control output after reset | 204 samples, none unknown | route-3 (`make four-state`) |
-| static IR drop | at most 2% per rail | 1.80% VDD, 1.73% VSS, at 58.6 mW (TT, workload) | route-3 sign-off |
-| bit slices | within 1 um of the scripted site, routed | 2,110 registers, largest distance 0.000 um | route-3 (`make check-slices`) |
-| DRC and LVS | no class of error beyond a stock block's | DRC clean beyond the stock markers, LVS clean | route-3 sign-off |
-| hand-off views | GDS, LEF, SS and FF models, netlist, SPEF, SDC, pin order | built by `make handoff` | route-3 |
+| core clock | 1.0 GHz | setup met in both modes at every corner, worst +11.3 ps (func, SS) | sign-off slack, table below |
+| hold | met at every corner | worst +0.3 ps (FF) | sign-off slack, table below |
+| register clock | 200 MHz | met in both modes at every corner | sign-off slack |
+| uncertainty, OCV | 30 ps setup, 8 ps hold, 5% derates | in both SDCs | sign-off sdc |
+| stream budgets | 400 ps in and out | in the SDC; port skew at most 20.9 ps (FF) of 50 ps | sign-off clocks |
+| register port budgets | 2.5 ns in and out | in the SDC; port skew at most 3.5 ps (SS) of 250 ps | sign-off clocks |
+| outline | 1.6:1, northeast notch 35% x 40%, fixed at RTL freeze | 221.94 x 138.78 um (30,801 um2), notch 77.65 x 55.62 um | sign-off goals, `make ci-check` |
+| starting utilization | 54% | 53.9% of the L-shaped floor; 58.9% placed and routed | `make ci-check` |
+| pin edges | streams west and north, registers south, none on the notch | west 134, north 69, south 118, east 0, none on a notch face | `make ci-check` |
+| routing layers | M1 to M7, M8 and M9 left to the chip | signals on M2 to M7, supply pins on M7, 0 router markers | sign-off routing |
+| SLVT share | at most 35% of cells | 8.1% (4,282 of 52,718) | `make check-targets` |
+| clock trees | skew within 80 ps, insertion by 450 ps at SS | `clk_core` 53.2 ps, latest 387.5 ps at SS; `clk_reg` 7.0 ps | `make check-targets` |
+| clock slew | sign-off's 60 ps at TT | 21.9 ps at TT (29.5 ps at SS, 18.2 ps at FF) | sign-off clocks, runs/route-6.rst |
+| scan | full scan, gating per lane and unit | 17 chains, 9,617 flops, every chain flushed in simulation; 22 clock gates | `make scan-shift` |
+| four-state reset | no unknown control output after reset | 204 samples, none unknown | `make four-state` |
+| static IR drop | at most 2% per rail | 1.81% VDD, 1.73% VSS, at 58.6 mW (TT, workload) | sign-off ir, power |
+| bit slices | within 1 um of the scripted site, routed | 2,110 registers, largest distance 0.000 um | `make check-slices` |
+| DRC and LVS | no class of error beyond a stock block's | DRC clean beyond the stock markers, LVS clean | sign-off drc, lvs |
+| netlist against RTL | proved | rtl check passed; equiv passed | sign-off rtl, equiv |
+| hand-off views | GDS, LEF, SS and FF models, netlist, SPEF, SDC, pin order | built, with a manifest; abstract, timing models and chains checked against the layout | `make handoff` |
+
+Worst slack of each mode at each corner, from sign-off's timing reports
+(`scripts/slack_table.py`). Shift runs at 10 ns.
+
+| mode | corner | check | slack (ps) | start point | end point |
+|---|---|---|---|---|---|
+| func | SS | setup | 11.3 | `u_propagate.g_map[0].u_map.u_macro/rdata_out[25]` | `u_propagate.g_map[0].u_map.u_macro/wdata_in[24]` |
+| func | SS | hold | 3.5 | `u_search.sums_write$_SDFF_PP0_/QN` | `u_decide.product_top_q[2]$_SDFFE_PP0P_/SI` |
+| func | TT | setup | 184.7 | `m_axis_tready` | `u_stream_out.m_axis_tdata[2]$_DFFE_PP_/D` |
+| func | TT | hold | 4.6 | `u_search.sums_write$_SDFF_PP0_/QN` | `u_decide.product_top_q[2]$_SDFFE_PP0P_/SI` |
+| func | FF | setup | 269.8 | `m_axis_tready` | `u_stream_out.m_axis_tdata[2]$_DFFE_PP_/D` |
+| func | FF | hold | 0.3 | `u_search.u_window.lane_window[795]$_DFF_P_/QN` | `u_search.g_lane[8].u_lane.difference_q[53]$_DFF_P_/SI` |
+| shift | SS | setup | 66.5 | `rst_core_n` | `u_search.reference_sum_q[9]$_SDFFE_PP0P_/D` |
+| shift | SS | hold | 3.5 | `u_search.sums_write$_SDFF_PP0_/QN` | `u_decide.product_top_q[2]$_SDFFE_PP0P_/SI` |
+| shift | TT | setup | 289.7 | `rst_core_n` | `u_search.reference_sum_q[9]$_SDFFE_PP0P_/D` |
+| shift | TT | hold | 4.6 | `u_search.sums_write$_SDFF_PP0_/QN` | `u_decide.product_top_q[2]$_SDFFE_PP0P_/SI` |
+| shift | FF | setup | 411.6 | `rst_core_n` | `u_search.reference_sum_q[9]$_SDFFE_PP0P_/D` |
+| shift | FF | hold | 0.3 | `u_search.u_window.lane_window[795]$_DFF_P_/QN` | `u_search.g_lane[8].u_lane.difference_q[53]$_DFF_P_/SI` |
 
 ## Status
 
 The RTL is frozen (doc/plan.rst, RTL freeze), with the outline fixed at
 221.94 x 138.78 um. Closed: the specification and review table, the
-reference model and its cases, the full RTL, the testbench (all runs pass,
-with coverage and mutants checks passing), constraints for both modes, and
-the flow from synthesis to GDS and the hand-off views, which `make signoff`
-runs from an empty build folder. In route-3 sign-off passed lock, design,
-bench, coverage, mutants, gatesim, size, equiv, structure, crossings,
-placement, macros, grid, routing, power, IR drop, DRC, LVS, corners,
-parasitics, slack, electrical, sdc, constrained, exceptions, goals and
-record, and the project's own checks passed.
+reference model and its cases, the full RTL, the testbench with coverage
+and mutants, constraints for both modes, the flow from synthesis to GDS,
+the hand-off views with their checks, and sign-off with nothing pending
+(signoff/pending is empty).
 
-Open, each in signoff/pending with its figure:
+Route-3's two open items are closed at their causes (runs/route-5.rst). The
+clock slew at one register came from the tree builder leaving registers on
+branch nets, which the tree stage now moves to leaf buffers. The rtl check's
+unmatched registers came from synthesis renaming the synchronizers'
+stages, which it now keeps by name.
 
-- clocks: one register's clock pin sees 64.8 ps of slew at TT against 60 ps.
-  Four attempts are recorded in runs/route-4.rst. The limit is the hold
-  repair after the tree once that register is moved to a leaf.
-- rtl: the proof of the final netlist against the RTL pairs no partner for
-  2,473 registers and then reports 2,481 next states as different, although
-  all 103 outputs are proved equal, the final netlist is proved equal to the
-  synthesized one, and the bench passes on both netlists. This is taken as a
-  fault of the sign-off command's register matching (signoff/pending gives
-  the evidence); no own check stands in for it yet.
+Known weaknesses, none of which fails a check:
+
+- The Liberty models are guard-banded against flat timing, per pin at the
+  hand-off budgets, because the model writer leaves the block's derates
+  aside. The SS view is for setup and the FF view for hold only, and the
+  reset inputs' max delay can't be carried by a Liberty arc (doc/integration.rst).
+- The tree stage's hold repair still prints `RSZ-0064` for endpoints that it
+  leaves between 0 and 10 ps of margin. A patch mends the ones below 0 ps
+  (7 cells in route-6).
+- Most hold buffers (2,019 of 2,710) serve scan inputs between neighbouring
+  flops of a chain on different leaves of the tree. Chains are stitched by
+  placement before the tree is built.
+- The notch part of the floorplan check was seen failing only on a wire
+  segment wholly inside the notch.
+- Four mutants survive the mutants check's draw. Each was read against the
+  design and none can change an output (doc/plan.rst, Verification).
+- The rtl check leaves 3 of 30,051 compare points to 20,000 random cycles
+  (`u_ctrl.entry_job_q[102]`, `u_ctrl.exec_job[43]`,
+  `u_regs.command_payload[43]`), as its note says.
 
 ## Using the repository
 
@@ -87,8 +132,8 @@ platform, Yosys, Verilator, Icarus Verilog, KLayout and Python 3.
 | `make bench` | the testbench runs on the RTL |
 | `make cases` | the model's self-check, then the bench vectors in tests/cases/ regenerated from the reference model |
 | `make place` | synthesis, floorplan and placement |
-| `make signoff` | every stage from synthesis to GDS, the hand-off views, the full sign-off run and the project's own checks |
-| `make handoff` | GDS, abstract LEF, SS and FF timing models and parasitics, netlist, SDCs, scan chains and pin order in build/flow/handoff |
+| `make signoff` | every stage from synthesis to GDS, the hand-off views, the full sign-off run and the project's own checks, including those of the views (name the run with `HUB_RUN=`) |
+| `make handoff` | GDS, abstract LEF, guard-banded SS and FF timing models and parasitics, netlist, SDCs, scan chains and pin order in build/flow/handoff, with a manifest and the checks of the views |
 | `make ci-check`, `make check-slices`, `make check-targets` | floorplan, scan and pin checks; slice registers within 1 um; SLVT share and clock trees |
 | `make four-state`, `make scan-shift` | four-state Icarus simulation after reset, and a shift through every scan chain, on the final netlist |
 
