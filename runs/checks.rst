@@ -2,8 +2,8 @@ Project checks and their failing inputs
 =======================================
 
 Every check that the project writes was run once on a damaged input and seen
-to fail. The damaged inputs were scratch copies under build/, never
-committed.
+to fail. The damaged inputs were scratch copies outside the repository,
+never committed.
 
 .. list-table::
    :header-rows: 1
