@@ -28,7 +28,7 @@ FLOORPLAN_INPUTS = flow/lib.tcl flow/timing.tcl flow/floorplan_size.tcl flow/pin
 	flow/macros.tcl flow/pdn.tcl
 GLOBAL_PLACE_INPUTS = flow/global_place.tcl flow/slices.tcl flow/global_place_post.tcl flow/scan_stitch.tcl
 DETAIL_PLACE_INPUTS = flow/connect.tcl flow/detail_place_post.tcl flow/place_report.tcl
-CLOCK_TREE_INPUTS = flow/clock_tree.tcl flow/clock_tree_post.tcl flow/hold_patch.tcl flow/reports.tcl
+CLOCK_TREE_INPUTS = flow/clock_tree.tcl flow/clock_tree_post.tcl flow/scan_restitch.tcl flow/hold_patch.tcl flow/reports.tcl
 GLOBAL_ROUTE_INPUTS = flow/global_route.tcl flow/global_route_post.tcl
 DETAIL_ROUTE_INPUTS = flow/route_report.tcl
 ECO_INPUTS = flow/eco_extract.tcl flow/eco.tcl flow/summary.tcl
@@ -149,7 +149,18 @@ route-picture: $(FLOW_RESULTS)/6_final.odb
 	$(ORFS) run RUN_SCRIPT=flow/write_def.tcl HUB_DEF_STAGE=6_final RUN_LOG_NAME_STEM=6_final_def
 	$(PYTHON_EXE) flow/picture.py $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/slices.tsv $(ROUTE_PICTURE) routed
 
+# Clock tree of the final block at SS and FF on the sign-off parasitics. Neither the database nor
+# the SPEF files are prerequisites, so the report never starts a flow stage or the sign-off.
+CLOCK_ODB ?= $(FLOW_RESULTS)/6_final.odb
+CLOCK_SPEF ?= build/signoff/hubnerite/parasitics
+.PHONY: clock-report
+clock-report:
+	$(ORFS) NUM_CORES=2 run RUN_SCRIPT=scripts/clock_tree_report.tcl HUB_CHECK_ODB=$(CLOCK_ODB) \
+		HUB_SPEF_SS=$(CLOCK_SPEF)/SS.spef HUB_SPEF_FF=$(CLOCK_SPEF)/FF.spef \
+		HUB_REPORT=$(FLOW_REPORTS)/6_clock_tree_report.txt RUN_LOG_NAME_STEM=6_clock_tree_report
+
 include flow/handoff.mk
+include flow/power.mk
 
 # Sources of the drop analysis, for sign-off
 signoff/hubnerite.power.toml: $(FLOW_RESULTS)/6_final.odb flow/power_sources.tcl

@@ -110,6 +110,16 @@ never committed.
        the list``; ``FAIL scan chains: chain 5: 587 flops in the netlist, 588
        listed``, exit 1 in both; route-3's own views pass (17 chains, 9,617
        flops)
+   * - ``scripts/check_scan_chains.py``, route-6
+     - route-6's hand-off chain list with positions 10 and 150 of chain 16
+       swapped, and with positions 300 and 301 of chain 0 swapped
+     - ``FAIL scan chains: chain 16: position 10 is
+       u_regs.reg_rdata[0]$_SDFFE_PP0P_ in the netlist,
+       u_regs.distances_q[0]$_SDFFE_PP0P_ in the list``; ``FAIL scan chains:
+       chain 0: position 300 is u_propagate.high_product_b_q[26]$_DFF_P_ in
+       the netlist, u_propagate.high_product_b_q[25]$_DFF_P_ in the list``,
+       exit 1 in both. Route-6's own views pass (17 chains, 9,617 flops).
+       Only the first wrong position of a chain is named
 
 On the routed block of route-3, ``scripts/check_floorplan.tcl`` first stopped
 with ``invalid command name "..._p_std__optionalT_odb__Rect_t"``: a routed
@@ -132,6 +142,24 @@ The wire check now reads every shape of every wire.
        gives ``PASS keep-outs: notch empty and obstructed on M1 to M7, 7
        macro halos clear`` and 7 passed. Only a segment wholly inside the
        notch was tried, not one that crosses its edge or a via
+   * - ``scripts/check_floorplan.tcl``, a wire over the notch's edge
+     - a copy of route-6's final database with a net ``hub_notch_damage``
+       carrying one M4 segment from (139.288, 110.970) to (149.288, 110.970)
+       um, across the notch's west face at x = 144.288 um (written by
+       ``scripts/damage_notch_wire.tcl`` with ``HUB_DAMAGE_MODE=edge``)
+     - ``FAIL keep-outs: 1 problems: wire of hub_notch_damage crosses the
+       notch``, ``check_floorplan: 6 passed, 1 failed``, and ``make
+       ci-check`` fails
+   * - ``scripts/check_floorplan.tcl``, a cell over the notch's edge
+     - a copy of route-6's final database with an added
+       ``BUFx2_ASAP7_75t_R`` named ``hub_notch_cell``, placed from (144.153,
+       110.970) to (144.423, 111.240) um, so half of it lies inside the
+       notch (written by ``scripts/damage_notch_cell.tcl``)
+     - ``FAIL keep-outs: 1 problems: hub_notch_cell in the notch``,
+       ``check_floorplan: 6 passed, 1 failed``, and ``make ci-check`` fails.
+       Route-6's own database gives ``PASS keep-outs: notch empty and
+       obstructed on M1 to M7, 7 macro halos clear`` and 7 passed. A via in
+       the notch was not tried
    * - ``scripts/hold_buffers.tcl``
      - route-3's placed database, which has no hold buffers; a copy of
        route-3's tree database with ``hold6394/Y`` disconnected
@@ -145,3 +173,29 @@ The wire check now reads every shape of every wire.
      - ``FAIL slack_table: ... unexpected line``; ``No such file or
        directory``; ``no path parsed``; ``worst slack 0.0024 ns, report.json
        gives 0.002164 ns``; ``unexpected line``, exit 1 in every case
+   * - ``scripts/power_table.py`` with ``scripts/power_groups.tcl``
+       (``make power-table``)
+     - copies of route-6's sign-off power table with the line of
+       ``clkbuf_4_12_0_u_search.g_lane[1].lane_clk`` removed, and with one
+       instance's switching and total power raised by 1 uW; the activity
+       file with one line missing its duty; a work folder without the final
+       database
+     - ``FAIL power_table: 0 instances only in the power table, 1 only in
+       the database table: clkbuf_4_12_0_u_search.g_lane[1].lane_clk is in
+       .../power_groups.tsv only``; ``FAIL power_table: power_mw: table
+       58.585241 mW, .../report.json 58.584241 mW``; ``FAIL power_table:
+       ...:5: does not parse``; ``FAIL power_groups: .../6_final.odb is
+       missing``, exit 1 in every case and the make target stops. Route-6's
+       own inputs pass at 58.584 mW with the macros' 13.2 mW of estimates
+   * - ``scripts/clock_tree_report.tcl``
+     - a copy of route-6's final database with the ``wclk`` pin of
+       ``u_propagate.g_map[1].u_map.u_macro`` disconnected; route-6's SS
+       SPEF cut off after its first 40,000,000 bytes; a copy of that SPEF
+       without the net ``clknet_leaf_80_clk_core_regs``; a missing FF SPEF
+     - ``FAIL clock_tree_report: SS: SRAM clock pin
+       u_propagate.g_map[1].u_map.u_macro/wclk is not on the clk_core
+       tree``; ``FAIL clock_tree_report: ... can't be read: STA-1670``;
+       ``FAIL clock_tree_report: SS: clock net clknet_leaf_80_clk_core_regs
+       has no parasitics in ...``; ``FAIL clock_tree_report: HUB_SPEF_FF:
+       ... is missing``, exit 1 in every case, and the make rule fails with
+       it. Route-6's own inputs give the report in 59 s

@@ -1,0 +1,4 @@
+# Scan chains in clock-leaf order, after the clock tree
+
+proc hub_restitch_chains {} {
+}
