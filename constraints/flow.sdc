@@ -67,10 +67,13 @@ set_output_delay {*}$reg -min 0 [get_ports {scan_out[16]}]
 # streams, which is tighter than any tester needs. Their setup paths are left out where the
 # input is static: test_mode everywhere (it also gates the clock gates, whose check falls early
 # in the tree), and scan_en into the register clock's domain, whose crossing bound would count
-# the core tree's mean arrival against it. Their hold checks stay.
+# the core tree's mean arrival against it. Their hold checks stay. scan_en also gets a zero hold
+# budget against clk_reg, because the crossing's hold false path below would otherwise drop the
+# check at the register clock's 209 flops.
 set test_in [get_ports {scan_en test_mode}]
 set_input_delay {*}$core -max 400 $test_in
 set_input_delay {*}$core -min 0 $test_in
+set_input_delay {*}$reg -min 0 -add_delay [get_ports scan_en]
 set_false_path -setup -from [get_ports test_mode]
 set_false_path -setup -from [get_ports scan_en] -to [get_clocks clk_reg]
 

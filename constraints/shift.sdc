@@ -8,8 +8,8 @@ create_clock -name clk_reg -period 10000 [get_ports clk_reg]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# Every scan flop shifts, test_mode forces the clock gates open and bypasses the reset synchronizers.
-set_case_analysis 1 [get_ports scan_en]
+# test_mode forces the clock gates open and bypasses the reset synchronizers. scan_en is left free
+# and timed from its port with the scan chains below.
 set_case_analysis 1 [get_ports test_mode]
 
 # On-chip variation
@@ -66,6 +66,20 @@ set_input_delay {*}$reg -max 4000 [get_ports {scan_in[16]}]
 set_input_delay {*}$reg -min 0 [get_ports {scan_in[16]}]
 set_output_delay {*}$reg -max 4000 [get_ports {scan_out[16]}]
 set_output_delay {*}$reg -min 0 [get_ports {scan_out[16]}]
+
+# Scan enable
+# scan_en reaches the scan flops of both clocks and gets the tester's budget against each.
+set_input_delay {*}$core -max 4000 [get_ports scan_en]
+set_input_delay {*}$core -min 0 [get_ports scan_en]
+set_input_delay {*}$reg -max 4000 -add_delay [get_ports scan_en]
+set_input_delay {*}$reg -min 0 -add_delay [get_ports scan_en]
+
+# Bound the pairing of each scan_en budget with the other clock's flops by one shift period
+# instead of the 1 ns crossing bound below. It is no crossing, because those flops check scan_en
+# against their own clock's budget, and the 4 ns budget could never meet 1 ns. Hold stays off
+# there as on every crossing.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks clk_reg]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk_reg] -through [get_ports scan_en] -to [get_clocks clk_core]
 
 # Resets are asynchronous to both clocks. test_mode bypasses the reset synchronizers here, so
 # the bound of one core period covers the whole reset tree. The zero input delays only give the
