@@ -57,13 +57,16 @@ foreach inst [$block getInsts] {
 puts "Clock tree: $cut SRAM clock pins taken off their nets"
 
 # Tree options
-# Leaf clusters of at most 12 registers within 16 um, driven by BUFx8 or BUFx12f, keep the slew
-# at the register clock pins near 30 ps at the slow corner. With 20 um, one leaf of the input
-# stream's registers reached 67 ps at TT, over sign-off's 60 ps.
+# Leaf clusters of at most 30 registers within 28 um. In release 1.0 the tree had clusters of 12
+# within 16 um, and its buffers drew a third of the standard cells' power. The larger clusters halve
+# the leaves for about 50 ps of clock slew at SS at this stage, against sign-off's 60 ps at TT, since
+# registers on branch nets now move to leaf nets after the tree. The dummy loads that balance leaf
+# nets are left out: they were 411 cells and changed the skew by under 1 ps.
 set ::env(CTS_ARGS) [list \
-    -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+    -buf_list {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
     -root_buf BUFx16f_ASAP7_75t_L \
     -sink_clustering_enable \
-    -sink_clustering_size 12 \
-    -sink_clustering_max_diameter 16 \
+    -sink_clustering_size 30 \
+    -sink_clustering_max_diameter 28 \
+    -dont_use_dummy_load \
     -repair_clock_nets]

@@ -124,6 +124,50 @@ foreach net [$block getNets] {
 puts "Branch nets: $branch_moves registers moved to leaf nets"
 estimate_parasitics -placement
 
+# Leaf buffers
+# The tree builder clusters only the larger nets. Below about 200 registers (the 16 lanes and the
+# weight stage) it splits the net into leaves of at most 15 registers and drives each with the
+# characterization buffer, a BUFx12f, which is three times the size that such a leaf needs. Each
+# leaf buffer takes the smallest size whose slew at its registers stays within leaf_slew at SS.
+# A smaller size delays its leaf by a few ps, which the balancing below takes up.
+set leaf_slew 40.0
+set leaf_masters [lmap name {BUFx4f BUFx6f BUFx8 BUFx12f} {[ord::get_db] findMaster ${name}_ASAP7_75t_L}]
+set leaf_resized [dict create]
+foreach net [$block getNets] {
+    set driver [hub_driver $net]
+    if {$driver eq "NULL" || [string match *dbBTerm $driver]} continue
+    set buffer [$driver getInst]
+    if {![string match clkbuf* [$buffer getName]]} continue
+    set original [$buffer getMaster]
+    if {[lsearch -exact $leaf_masters $original] < 0} continue
+    set clock_pins {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {![regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+            set clock_pins {}
+            break
+        }
+        lappend clock_pins [sta::find_pin "[[$iterm getInst] getName]/CLK"]
+    }
+    if {![llength $clock_pins]} continue
+    foreach master $leaf_masters {
+        if {[$master getWidth] > [$original getWidth]} break
+        $buffer swapMaster $master
+        set slew [tcl::mathfunc::max {*}[lmap pin $clock_pins {get_property $pin slew_max}]]
+        if {$slew <= $leaf_slew} break
+    }
+    if {$slew > $leaf_slew} {
+        $buffer swapMaster $original
+    }
+    if {[$buffer getMaster] ne $original} {
+        dict incr leaf_resized "[$original getName] to [[$buffer getMaster] getName]"
+    }
+}
+dict for {change count} $leaf_resized {
+    puts "Leaf buffers: $count from $change"
+}
+estimate_parasitics -placement
+
 set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 
 # Stream port registers
@@ -156,6 +200,28 @@ set target [expr {([tcl::mathfunc::max {*}$arrivals] + [tcl::mathfunc::min {*}$a
 puts [format "Port registers: %d delayed on %d leaf nets, now from %.1f to %.1f ps" \
     [llength [concat {*}[dict values $early]]] [dict size $early] [tcl::mathfunc::min {*}$arrivals] \
     [tcl::mathfunc::max {*}$arrivals]]
+
+# Clock gate sizes
+# Every gate comes from synthesis as an ICGx1. The decision unit's gate drives its subtree and,
+# once the SRAM clocks are hung below, the sums macro's clock chain too. Its output slew was
+# 77.6 ps at SS in route-6, and its registers were the latest of the tree. Each gate takes the
+# smallest size whose output slew stays within gate_slew at SS.
+set gate_slew 35.0
+foreach inst [$block getInsts] {
+    set original [$inst getMaster]
+    if {![regexp {^ICGx1(_ASAP7_75t_.*)$} [$original getName] -> suffix]} continue
+    set output [sta::find_pin "[$inst getName]/GCLK"]
+    foreach size {1 2 3 4} {
+        $inst swapMaster [[ord::get_db] findMaster ICGx$size$suffix]
+        set slew [get_property $output slew_max]
+        if {$slew <= $gate_slew} break
+    }
+    if {$size > 1} {
+        puts [format "Clock gates: %s to ICGx%d, output slew %.1f ps at SS" [$inst getName] $size $slew]
+    }
+}
+estimate_parasitics -placement
+sta::worst_slack_cmd max
 
 # Gated subtrees
 # The tree builder lands most gated subtrees 20 to 40 ps ahead of the ungated registers, which
@@ -366,6 +432,10 @@ foreach entry $write_report {
         [expr {[dict get $write fast] - [dict get $read fast]}] $write_offset]
 }
 global_connect
+
+# Scan chains in leaf order
+source $::env(HUB_FLOW_DIR)/scan_restitch.tcl
+hub_restitch_chains
 
 # Constraints against the built tree
 set ::clock_tree_built 1

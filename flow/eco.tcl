@@ -3,8 +3,8 @@
 # alone. ASAP7's LVT, RVT and SLVT flavours of a cell share their layout but for the implant
 # layers, so a swap keeps every wire and needs no new routing. An earlier ECO that buffered,
 # resized and routed again sent the detailed router over the whole block with a million markers
-# (that session had also extracted parasitics, which drops the router's patches). With nothing
-# to repair, the routed database is handed on unchanged.
+# (that session had also extracted parasitics, which drops the router's patches). Ahead of the
+# repairs, cells with setup slack to spare move to a slower flavour (vt_recover.tcl).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(HUB_FLOW_DIR)/lib.tcl
@@ -76,10 +76,13 @@ proc hub_swap {inst master} {
     replace_cell [$inst getName] [$master getName]
 }
 
+# Threshold-voltage recovery, ahead of the repairs (report 5_5_vt_recover.txt)
+source $::env(HUB_FLOW_DIR)/vt_recover.tcl
+
 # Setup: cells on failing paths one step faster, pass by pass
 set swaps(setup) 0
 for {set pass 1} {$pass <= 12} {incr pass} {
-    set paths [find_timing_paths -path_delay max -slack_max [expr {$setup_margin * 1e-12}] \
+    set paths [find_timing_paths -path_delay max -slack_max $setup_margin \
         -group_path_count 1000 -endpoint_path_count 1]
     if {![llength $paths]} break
     if {[hub_slvt_share] > $slvt_share_max} {
@@ -108,7 +111,7 @@ for {set pass 1} {$pass <= 12} {incr pass} {
 # Hold: cells on failing paths one step slower, where the setup slack through them allows it
 set swaps(hold) 0
 for {set pass 1} {$pass <= 12} {incr pass} {
-    set paths [find_timing_paths -path_delay min -slack_max [expr {$hold_margin * 1e-12}] \
+    set paths [find_timing_paths -path_delay min -slack_max $hold_margin \
         -group_path_count 1000 -endpoint_path_count 1]
     if {![llength $paths]} break
     set changed 0
@@ -117,7 +120,7 @@ for {set pass 1} {$pass <= 12} {incr pass} {
             set slower [hub_flavour [$inst getMaster] -1]
             if {$slower eq ""} continue
             set output [lindex [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] 0]
-            if {$output eq "" || [sta::time_sta_ui [get_property $output slack_max]] < $setup_margin + 20.0} continue
+            if {$output eq "" || [get_property $output slack_max] < $setup_margin + 20.0} continue
             hub_swap $inst $slower
             incr changed
         }
@@ -157,6 +160,7 @@ foreach pin $violators {
 }
 puts "ECO: [llength $violators] pins over their slew limit, $swaps(slew) drivers faster"
 puts "ECO: $swaps(setup) setup, $swaps(hold) hold and $swaps(slew) slew swaps"
+puts "ECO: [llength $swapped] cells one step slower in the threshold-voltage recovery"
 
 hub_timing_summary $::env(REPORTS_DIR)/5_5_eco_after.txt
 puts [exec head -6 $::env(REPORTS_DIR)/5_5_eco_after.txt]

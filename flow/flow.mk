@@ -31,7 +31,7 @@ DETAIL_PLACE_INPUTS = flow/connect.tcl flow/detail_place_post.tcl flow/place_rep
 CLOCK_TREE_INPUTS = flow/clock_tree.tcl flow/clock_tree_post.tcl flow/scan_restitch.tcl flow/hold_patch.tcl flow/reports.tcl
 GLOBAL_ROUTE_INPUTS = flow/global_route.tcl flow/global_route_post.tcl
 DETAIL_ROUTE_INPUTS = flow/route_report.tcl
-ECO_INPUTS = flow/eco_extract.tcl flow/eco.tcl flow/summary.tcl
+ECO_INPUTS = flow/eco_extract.tcl flow/eco.tcl flow/vt_recover.tcl flow/summary.tcl
 FINISH_INPUTS = flow/final_report.tcl flow/final_timing.tcl
 
 define flow_key
@@ -100,8 +100,8 @@ $(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_KEYS)/detai
 	$(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-5_2_route do-5_3_fillcell
 	$(ORFS) run RUN_SCRIPT=flow/route_report.tcl RUN_LOG_NAME_STEM=5_4_route_report
 
-# The ECO stage repairs what the routed block still misses and routes again. With nothing to
-# repair it hands the routed database on unchanged.
+# The ECO stage moves cells with setup slack to spare to a slower flavour, then repairs what the
+# routed block still misses, by threshold-voltage swaps that keep every wire.
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_KEYS)/eco
 	$(ORFS) run RUN_SCRIPT=flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_5_eco_extract
 	$(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco
