@@ -219,3 +219,58 @@ those of design.json.
      - ``make handoff`` writes ``MANIFEST.tsv`` with each view's size,
        SHA-256, run and commit.
      - route-6's manifest
+   * - R5-1
+     - medium
+     - 2,019 of release 1.0's 2,710 hold buffers served scan inputs, because
+       the chains were stitched by placement before the tree and 6,023 of
+       their 9,600 neighbouring pairs hung on different leaf nets.
+     - The tree stage stitches the chains again in tree order before its
+       hold repair (``flow/scan_restitch.tcl``) and writes the chain list
+       from the stitched netlist.
+     - the scan-input hold buffers by group in runs/route-7.rst, the check
+       of the chain list against the netlist (``make handoff``) and the
+       shift simulation (``make scan-shift``)
+   * - R5-2
+     - low
+     - There was no power breakdown, and nothing took back threshold voltage
+       or size after closure.
+     - ``make power-table`` groups the sign-off power by kind of cell with
+       leakage by threshold voltage at TT and SS. The tree's leaves and gates
+       are sized to the slew they need, and the ECO stage moves cells with
+       setup slack to spare to a slower flavour (``flow/vt_recover.tcl``).
+     - the tables and the recovery's before-and-after figures in
+       runs/route-7.rst and the Power section of the specification
+   * - R5-3
+     - low
+     - ``scan_en`` was held constant by case analysis in both modes, so its
+       tree to the 9,617 scan flops was timed nowhere.
+     - The shift mode times it from its port with the tester's 4 ns budget
+       against both clocks, and bounds each clock's budget at the other
+       clock's flops by one shift period instead of the 1 ns crossing bound.
+     - sign-off's shift mode, and the insertion and slack in
+       doc/integration.rst
+   * - R5-4
+     - low
+     - The notch part of the floorplan check was seen failing only on a wire
+       wholly inside the notch.
+     - The check was run on a wire that crosses the notch's west face and on
+       a cell that straddles it, and it failed on both.
+     - runs/checks.rst
+   * - R5-5
+     - medium
+     - A leaner tree can lose the taps that feed the SRAM clocks ahead of the
+       registers. A missed lead put the map macros' write data at -20 to
+       -45 ps of hold at FF in route-5.
+     - The SRAM clock chains are still chosen by measurement at SS and FF
+       after the leaner tree, and each macro clock's lead and the write-clock
+       offset are measured on the routed block (``make clock-report``).
+     - the lead and offset table and the hold buffers by group in
+       runs/route-7.rst
+   * - R5-6
+     - low
+     - The scan-shift simulation reads only the chain lengths from the chain
+       list, so a stale chain order would still pass it.
+     - The chain list is written from the stitched netlist, and its check
+       against the netlist compares every position.
+     - ``scripts/check_scan_chains.py``, seen failing on a list with two
+       flops swapped (runs/checks.rst)

@@ -5,8 +5,10 @@ Hubnerite-LA is delivered as one flat ASAP7 hard macro, one instance in each
 encoder core. These notes give what the core's integrator needs to place,
 supply, clock, time and test it. The ports and their behaviour are in the
 interface specification, and the floorplan and budgets in the block
-specification. Every figure here comes from run route-6 (commit edbe36e),
-the run that the README reports. Figures on paths through an SRAM, and the
+specification. Every figure here comes from run route-8 (commit 8ea52f4),
+the clean build of release 1.1 that the README reports, unless it names
+another run. Route-8 misses sign-off's hold by 1.8 ps at FF at one endpoint
+(``s_axis_tvalid``), which the README lists as open. Figures on paths through an SRAM, and the
 power and drop figures, rest on the macros' typical-only views and are
 estimates.
 
@@ -56,8 +58,8 @@ been shifted by a guard band measured against the flat block with its SPEF
 under the same port budgets, and the figure is given in a comment at the
 head of each pin. Use ``hubnerite_ss.lib`` for setup and
 ``hubnerite_ff.lib`` for hold, and apply the chip's derates to the model as
-to any cell, as the check of the views does. The largest bands in route-6
-were 41 ps on an input's setup (``reg_addr[7]``), 38 ps on an input's hold (``reg_addr[0]``) and 12 ps on an output's clock-to-output delay at SS, and 27, 22 and 17 ps at FF.
+to any cell, as the check of the views does. The largest bands in release
+1.0 (route-6) were 41 ps on an input's setup (``reg_addr[7]``), 38 ps on an input's hold (``reg_addr[0]``) and 12 ps on an output's clock-to-output delay at SS, and 27, 22 and 17 ps at FF.
 
 The reset inputs ``rst_core_n`` and ``rst_reg_n`` are timed inside the block
 by ``set_max_delay 1000 -ignore_clock_latency`` from the reset source, which
@@ -117,14 +119,14 @@ straps 1.6 um wide, VDD and VSS alternating every 10.8 um, with the first VDD
 strap 5.4 um above the block's origin. Each crossing of an M8 strap with a
 block strap of the same net is an ideal source (119 on VDD, 106 on VSS,
 ``signoff/hubnerite.power.toml``, written from the routed block by
-``flow/power_sources.tcl``). The block's own drop from those pins is 1.81%
-on VDD and 1.73% on VSS, both at the map macro ``u_propagate.g_map[0]``, of
-the 2% that the specification allows, so the chip's grid above the pins may
+``flow/power_sources.tcl``). The block's own drop from those pins is 1.80%
+on VDD and 1.73% on VSS, of the 2% that the specification allows, so the chip's grid above the pins may
 drop the rest. A chip grid with a coarser pitch gives fewer sources
 and more drop inside the block.
 
-The block draws 58.6 mW at TT on the workload run, with the macros at their
-estimated power (35.8 mW of it).
+The block draws 55.4 mW at TT on the workload run, with the macros at their
+estimated power (35.8 mW of it). The standard cells draw 19.6 mW, of which
+the clock tree 4.7 mW and the registers 9.9 mW.
 
 Clocks and resets
 -----------------
@@ -142,13 +144,17 @@ mean arrival below, which the timing models include in their arcs.
      - TT
      - FF
    * - ``clk_core``, mean arrival at the registers
-     - 351.8 ps
-     - 262.6 ps
-     - 213.2 ps
+     - 351.6 ps
+     - 262.7 ps
+     - 213.1 ps
+   * - ``clk_core``, earliest and latest register
+     - 312.0, 374.9 ps
+     -
+     - 188.9, 240.6 ps
    * - ``clk_reg``, mean arrival at the registers
-     - 110.0 ps
-     - 82.5 ps
-     - 67.0 ps
+     - 108.8 ps
+     - 81.4 ps
+     - 66.1 ps
 
 ``rst_core_n`` and ``rst_reg_n`` are active low and are synchronized inside
 the block, each by two flip-flops in its own domain, so a reset takes effect
@@ -171,9 +177,9 @@ Both streams take 400 ps of the 1,000 ps period outside the block, in and
 out, and the register port 2.5 ns of its 5 ns period. Every stream input is
 registered at the pin, and every output is driven from a flip-flop. The
 budgets count from the mean clock arrival above, and the port registers lie
-within 20.9 ps of it at every corner (sign-off allows 50 ps on ``clk_core``). The block
+within 39.6 ps of it at every corner (sign-off allows 50 ps on ``clk_core``). The block
 was closed to these budgets with a BUFx4 driving each input and 10 fF on
-each output. Its worst slack in route-6:
+each output. Its worst slack in route-8:
 
 .. list-table::
    :header-rows: 1
@@ -187,81 +193,82 @@ each output. Its worst slack in route-6:
    * - func
      - SS
      - setup
-     - 11.3
+     - 9.9
      - ``u_propagate.g_map[0].u_map.u_macro/rdata_out[25]``
-     - ``u_propagate.g_map[0].u_map.u_macro/wdata_in[24]``
+     - ``u_propagate.g_map[0].u_map.u_macro/wdata_in[43]``
    * - func
      - SS
      - hold
-     - 3.5
-     - ``u_search.sums_write$_SDFF_PP0_/QN``
-     - ``u_decide.product_top_q[2]$_SDFFE_PP0P_/SI``
+     - 20.5
+     - ``s_axis_tvalid``
+     - ``u_stream_in.pin_valid_q$_SDFF_PP0_/D``
    * - func
      - TT
      - setup
-     - 184.7
+     - 185.0
      - ``m_axis_tready``
-     - ``u_stream_out.m_axis_tdata[2]$_DFFE_PP_/D``
+     - ``u_stream_out.m_axis_tdata[6]$_DFFE_PP_/D``
    * - func
      - TT
      - hold
-     - 4.6
-     - ``u_search.sums_write$_SDFF_PP0_/QN``
-     - ``u_decide.product_top_q[2]$_SDFFE_PP0P_/SI``
+     - 8.5
+     - ``s_axis_tvalid``
+     - ``u_stream_in.pin_valid_q$_SDFF_PP0_/D``
    * - func
      - FF
      - setup
-     - 269.8
+     - 268.3
      - ``m_axis_tready``
-     - ``u_stream_out.m_axis_tdata[2]$_DFFE_PP_/D``
+     - ``u_stream_out.m_axis_tdata[6]$_DFFE_PP_/D``
    * - func
      - FF
      - hold
-     - 0.3
-     - ``u_search.u_window.lane_window[795]$_DFF_P_/QN``
-     - ``u_search.g_lane[8].u_lane.difference_q[53]$_DFF_P_/SI``
+     - -1.8
+     - ``s_axis_tvalid``
+     - ``u_stream_in.pin_valid_q$_SDFF_PP0_/D``
    * - shift
      - SS
      - setup
-     - 66.5
+     - 58.9
      - ``rst_core_n``
-     - ``u_search.reference_sum_q[9]$_SDFFE_PP0P_/D``
+     - ``u_search.reference_sum_q[88]$_SDFFE_PP0P_/D``
    * - shift
      - SS
      - hold
-     - 3.5
-     - ``u_search.sums_write$_SDFF_PP0_/QN``
-     - ``u_decide.product_top_q[2]$_SDFFE_PP0P_/SI``
+     - 20.5
+     - ``s_axis_tvalid``
+     - ``u_stream_in.pin_valid_q$_SDFF_PP0_/D``
    * - shift
      - TT
      - setup
-     - 289.7
+     - 280.7
      - ``rst_core_n``
-     - ``u_search.reference_sum_q[9]$_SDFFE_PP0P_/D``
+     - ``u_search.reference_sum_q[88]$_SDFFE_PP0P_/D``
    * - shift
      - TT
      - hold
-     - 4.6
-     - ``u_search.sums_write$_SDFF_PP0_/QN``
-     - ``u_decide.product_top_q[2]$_SDFFE_PP0P_/SI``
+     - 8.5
+     - ``s_axis_tvalid``
+     - ``u_stream_in.pin_valid_q$_SDFF_PP0_/D``
    * - shift
      - FF
      - setup
-     - 411.6
+     - 398.9
      - ``rst_core_n``
-     - ``u_search.reference_sum_q[9]$_SDFFE_PP0P_/D``
+     - ``u_search.reference_sum_q[88]$_SDFFE_PP0P_/D``
    * - shift
      - FF
      - hold
-     - 0.3
-     - ``u_search.u_window.lane_window[795]$_DFF_P_/QN``
-     - ``u_search.g_lane[8].u_lane.difference_q[53]$_DFF_P_/SI``
+     - -1.8
+     - ``s_axis_tvalid``
+     - ``u_stream_in.pin_valid_q$_SDFF_PP0_/D``
 
 Scan
 ----
 
-Every register is a scan flop, in 17 chains stitched by placement. Chains 0
-to 15 hold 588 flops each on ``clk_core``, and chain 16 holds 209 on
+Every register is a scan flop, in 17 chains stitched in clock-tree order
+after the tree is built, so that neighbours in a chain share their clock
+leaf. Chains 0 to 15 hold 588 flops each on ``clk_core``, and chain 16 holds 209 on
 ``clk_reg``, each shifting on its own clock at 100 MHz (the shift mode's
 10 ns period). ``scan_en`` selects shift and ``test_mode`` opens the clock
 gates and bypasses the reset synchronizers. In functional use both are tied
@@ -271,3 +278,20 @@ inverted output, a chain gives its pattern back inverted when it has an odd
 number of flops (chain 16). ``hubnerite_scan_chains.tsv`` lists each chain's
 flops in shift order, and the shift simulation of the block reads its chains
 from it.
+
+The chain ends lie where the tree order is cut, so a ``scan_in`` or
+``scan_out`` pin can be up to about 300 um of wire from its chain's end
+flop. Every scan input meets a buffer first, and each scan output is driven
+by one.
+
+In the shift mode ``scan_en`` is timed from its pin with the tester's budget,
+4 ns of the 10 ns period at most and 0 ns at least, counted from the mean
+clock arrival, against both ``clk_core`` and ``clk_reg``. Each scan flop's
+enable is checked against its own clock's budget. The other clock's budget
+is bounded by one shift period rather than by the 1 ns crossing bound,
+since those flops are no crossing for the enable. In route-8 every shift
+path met setup and hold at every corner but the one stream input named
+above, which is no scan path. On release 1.0's layout (route-6) the enable's
+tree reached the 9,617 enable pins in 163 to 449 ps at SS and 96 to 312 ps
+at FF, with hold slack at least 21.6 ps at FF; it was not measured again on
+route-8.

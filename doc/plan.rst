@@ -378,15 +378,35 @@ always equal, and no lane gate ever stops one lane while another runs. The
 per-lane gates pay off only at lane counts that leave lanes idle in a pass.
 
 The tree builder makes one tree for each clock, with leaf clusters of at most
-12 registers within 16 um. Registers that it leaves on a branch net, whose
-wire runs the length of the leaf buffers below it, are moved to the nearest
-of those buffers, because one such register saw 64.8 ps of clock slew at TT
-in route-3. The SRAM clock pins are taken off the tree and hung on it again
-through two buffers each, fed from the tree buffer whose measured arrival
-brings the macro 40 ps ahead of the registers' mean at SS and the same share
-of the mean ahead at FF. The lead saves hold buffers at every macro input,
-which needs 50 ps of hold, and the read paths gain it. The map macros' write
-clocks branch off their read clocks through one delay buffer (see Budgets).
+30 registers within 28 um and no dummy loads. Release 1.0 used clusters of 12
+within 16 um and the builder's dummy loads, and its tree drew a third of the
+standard cells' power. Nets of fewer than about 200 registers (the 16 lanes
+and the weight stage) get no clusters, and the builder drives their leaves of
+about 9 registers with its characterization buffer, a BUFx12f. After the tree
+each leaf buffer takes the smallest size whose slew at its registers stays
+within 40 ps at SS, and each clock gate the smallest size whose output slew
+stays within 35 ps, because the decision unit's ICGx1 gave 77.6 ps in
+route-6 and its registers were the latest of the tree. Registers that the
+builder leaves on a branch net, whose wire runs the length of the leaf
+buffers below it, are moved to the nearest of those buffers, because one
+such register saw 64.8 ps of clock slew at TT in route-3. The SRAM clock pins
+are taken off the tree and hung on it again through two buffers each, fed
+from the tree buffer whose measured arrival brings the macro 40 ps ahead of
+the registers' mean at SS and the same share of the mean ahead at FF. The
+lead saves hold buffers at every macro input, which needs 50 ps of hold, and
+the read paths gain it. The map macros' write clocks branch off their read
+clocks through one delay buffer (see Budgets).
+
+Once the tree is built the scan chains are stitched again in tree order. A
+hold check between two flops counts the derates on the clock path below their
+last shared buffer, so neighbours on one leaf see almost no skew, and
+neighbours whose leaves part three or more levels up failed hold about 70% of
+the time in a trial. Each clock's flops are walked from its first
+``scan_in`` pin through the tree, each net's own flops and then the subtree
+nearest by leaf centroid, and the order is cut into 16 chains of 588 flops on
+``clk_core`` and one of 209 on ``clk_reg``. No chain ends on a synchronizer's
+first stage, and the chain list is written again from the stitched netlist.
+
 Hold is repaired after the tree with the kit's hold delay cells allowed, and
 a hold miss that the repair leaves gets a delay cell on its own short path,
 where a buffer at the endpoint would break the endpoint's setup.
@@ -445,6 +465,19 @@ Budgets
        hold, so their shortest paths from a register must take 35 ps at FF,
        clock-to-output included, against 98 ps with route-3's single BUFx2
        (88 ps of offset).
+   * - threshold-voltage recovery
+     - 10 ps of setup at SS after the routed block's ECO recovery, timed with
+       the ECO's own extraction, and the ECO's 5 ps of hold at every corner.
+       On route-6's routed block the ECO's timing agreed with sign-off's to
+       0.01 ps on register paths at SS setup and FF hold. Sign-off is tighter
+       on port paths by a constant: every ``clk_core`` input path 7.8 ps
+       (3.9 ps on ``clk_reg``) at SS, because the two count the port budgets
+       from different reference registers, and every output path 4.5 ps for
+       FF hold. The 10 ps covers the 7.8 ps with 2 ps to spare. A slower
+       cell only adds data delay, so hold can only gain, and sign-off's FF
+       hold was never below the ECO's on the 5,322 endpoints within 20 ps of
+       failing. Every cell of the clock network keeps its flavour, since a
+       slower clock buffer moves insertion and skew.
    * - IR drop
      - 2% of each rail from the block's M7 supply pins, with the chip grid's
        M8 crossings as sources, at 2.5 mW a window bank, 1.2 mW a map macro and
@@ -518,6 +551,120 @@ and M6 straps over the whole floor and over the macros, whose supply pins are
 M4 stripes, and M7 straps that form the block's supply pins. The chip's M8
 grid lands on those straps, and IR drop is analysed with sources at the
 assumed crossings of that grid.
+
+Power
+-----
+
+Sign-off's power check gives every instance's internal, switching and
+leakage power at TT on the workload run's activity, and adds the
+requirements' estimate of each macro (2.5 mW a window bank, 1.2 mW a map
+macro, 0.8 mW for the sums macro) on top of the macros' Liberty figures.
+``make power-table`` (``scripts/power_table.py``) groups that table by kind of
+cell and adds each cell's leakage at SS (100 C) from a session with the slow
+Liberty alone. Release 1.0 (run route-6) came out as follows, in mW.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 10 12 12 12 12 14
+
+   * - group
+     - cells
+     - internal
+     - switching
+     - leakage
+     - total
+     - leakage at SS
+   * - macros, Liberty
+     - 7
+     - 21.594
+     - 0.129
+     - 0.902
+     - 22.625
+     - 0.902
+   * - macros, estimates
+     -
+     -
+     -
+     -
+     - 13.200
+     -
+   * - clock buffers
+     - 1,527
+     - 4.134
+     - 3.581
+     - 0.007
+     - 7.722
+     - 0.060
+   * - clock gates
+     - 22
+     - 0.019
+     - 0.020
+     - 0.000
+     - 0.039
+     - 0.000
+   * - registers
+     - 9,617
+     - 8.674
+     - 1.128
+     - 0.026
+     - 9.828
+     - 0.232
+   * - hold buffers
+     - 2,717
+     - 0.086
+     - 0.071
+     - 0.000
+     - 0.158
+     - 0.001
+   * - combinational logic
+     - 38,835
+     - 2.736
+     - 2.213
+     - 0.064
+     - 5.013
+     - 0.433
+   * - total
+     - 52,725
+     - 37.243
+     - 7.142
+     - 1.000
+     - 58.584
+     - 1.628
+
+The clock buffers count the tree builder's buffers, its 411 dummy loads and
+the flow's delay buffers and SRAM clock chains. The standard cells drew
+22.8 mW, and the clock network with the registers' clock pins about two
+thirds of it: the registers' internal power is almost all clock power, since
+their data toggles in a few percent of cycles. Leakage is 0.1 mW of the
+standard cells at TT. At SS it is 1.63 mW with the macros' typical figure,
+SLVT 0.365 mW in 4,282 cells, LVT 0.311 mW in 13,204 and RVT 0.050 mW in
+35,232.
+
+Each clock gate's open fraction is its output's toggle rate over the clock's
+on the workload. The search unit's gate is open in 93% of cycles and each lane
+gate in 92%, because the workload keeps the search busy; the busiest register
+below the search gate toggles in as many cycles as the gate opens. The
+propagation unit's gates open in 3.5% of cycles and the decision unit's in
+1.4%. No gated unit is clocked while it has no work by a margin that the
+activity shows, so no enable is changed and the RTL stays frozen. Two
+ungated units are idle most of the time, ``u_ctrl`` (208 registers, idle in
+at least 77% of cycles) and ``u_stream_out`` (157 registers, at least 84%).
+A gate on each would save at most about 0.3 mW of register clock power, and
+it would be a new enable, not a change to one, so it is not made.
+
+Release 1.1 aims the recovery at the groups in that order. The clock
+buffers come first: larger leaf clusters without dummy loads, and leaves
+and gates sized to the slew that they need, took them from 7.72 to 4.66 mW
+in route-8 (698 cells). The re-stitched chains took the hold buffers from
+2,717 cells to 747 and 0.16 to 0.01 mW. The registers and logic were to gain
+from the routed block's threshold-voltage recovery, which took 13,988 cells
+one step slower in route-7 (registers 9.49 mW, logic 4.86 mW, leakage at SS
+0.233 mW) but withdrew its round in route-8, so the release keeps release
+1.0's flavours (registers 9.87 mW, logic 5.00 mW, leakage at SS 0.685 mW).
+The standard cells draw 19.58 mW in route-8, 14.0% less than release 1.0.
+Sizing cells down at the tree stage (``repair_timing -recover_power``) was
+tried in route-7 and taken out, because it left 2,398 slew limits missed and
+the global route 26 ps short of setup.
 
 Verification
 ------------

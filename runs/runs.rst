@@ -4,7 +4,7 @@ Runs
 One row for every run of the physical flow that decided something. Setup figures are at
 the slow corner (SS, 0.63 V, 100 C) with 5% derates and 30 ps of uncertainty, and they rest
 on typical-only SRAM views derated by 10%, so they are estimates. Figures of place-1 and
-route-1 are the flow's own; those of route-2, route-3, route-5 and route-6 are sign-off's.
+route-1 are the flow's own; those of route-2, route-3 and route-5 to route-8 are sign-off's.
 
 .. list-table::
    :header-rows: 1
@@ -77,3 +77,21 @@ route-1 are the flow's own; those of route-2, route-3, route-5 and route-6 are s
      - 0
      - 0 router markers; DRC and LVS clean beyond the stock markers
      - 8,278
+   * - `route-7 <route-7.rst>`_
+     - leaner tree, re-stitched chains, threshold-voltage recovery: GDS,
+       hand-off views, full sign-off (FAIL: crossings, electrical, record)
+     - +7.8 (shift), +10.1 (func)
+     - 0
+     - +1.8 ps at FF
+     - 0
+     - 0 router markers; DRC and LVS clean beyond the stock markers
+     - 7,907
+   * - `route-8 <route-8.rst>`_
+     - the clean build of release 1.1: GDS, hand-off views, full sign-off
+       (FAIL: hold at FF, one endpoint), every project check passed
+     - +9.9
+     - 0
+     - -1.8 ps at FF (1 endpoint)
+     - 0
+     - 0 router markers; DRC and LVS clean beyond the stock markers
+     - 7,907

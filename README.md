@@ -7,13 +7,63 @@ newest frame to the oldest to propagate costs, and issues a decision record
 for each frame. It is built as one flat ASAP7 hard macro for 1.0 GHz, with
 16 search lanes, about 50,000 standard cells and seven SRAM macros.
 
-The block is signed off. Run route-6 (commit edbe36e) rebuilt it with
-`make signoff` from a clean clone with an empty build folder, and the
-sign-off command ended `SIGNOFF PASS hubnerite: 29 passed`, with every
-check of the project's own passing on the same database. The run is
-recorded in runs/route-6.rst.
+Release 1.1 is not signed off. Its clean build, run route-8 (commit
+8ea52f4), ended `SIGNOFF FAIL` on one hold endpoint, missed by 1.8 ps at
+FF, with every other check of the sign-off command and every check of the
+project's own passing on the same database (runs/route-8.rst). Release 1.0,
+run route-6, is signed off.
 
-![routed layout, run route-6](runs/route-6.png)
+![routed layout, run route-8](runs/route-8.png)
+
+## Release 1.1
+
+Release 1.1 takes back the power and area that closure spent, at the same
+RTL, clocks, outline, pins and budgets. The clock tree has larger leaf
+clusters, no dummy loads, and leaf buffers and clock gates sized to the
+slew that they need. The scan chains are stitched again in tree order after
+the tree, the ECO stage can move cells with setup to spare to a slower
+threshold voltage, and the shift mode now times `scan_en`. The development
+run is route-7 (runs/route-7.rst), and runs/signoff.csv holds its figures,
+recorded by a `--record` run on its database. The clean build is run
+route-8 from commit 8ea52f4, and `signoff run --release` on its database,
+run once, ended `SIGNOFF FAIL`, failing `slack` only.
+
+Open in release 1.1 (signoff/pending):
+
+- hold at FF in both modes: -1.8 ps at `s_axis_tvalid` to
+  `u_stream_in.pin_valid_q`, whose clock lands about 40 ps after the tree's
+  mean. The ECO only swaps flavours, and every cell on the path is already RVT.
+- the threshold-voltage recovery withdrew its only round in route-8, so the
+  release keeps 0.685 mW of standard-cell leakage at SS where route-7
+  reached 0.233 mW.
+- register data inputs take 319 hold buffers against release 1.0's 271,
+  because the leaner tree's skew rose from 53 to 63 ps at SS.
+
+| figure | release 1.0 (route-6) | release 1.1 (route-8) |
+|---|---|---|
+| cells, placed and routed | 52,718 | 49,948 |
+| cell area | 8,277.7 um2 | 7,906.9 um2 |
+| hold buffers: map write, sums macro, register D, scan, logic, shared | 14, 42, 271, 2,019, 239, 125 (2,710) | 14, 36, 319, 49, 319, 6 (743) |
+| standard-cell power at TT, workload | 22.76 mW | 19.58 mW (-14.0%) |
+| clock buffers, registers, logic, hold buffers, clock gates | 7.72, 9.83, 5.01, 0.16, 0.04 mW | 4.66, 9.87, 5.00, 0.01, 0.04 mW |
+| block power at TT, macros 35.8 mW of it | 58.6 mW | 55.4 mW |
+| standard-cell leakage, TT / SS (100 C) | 0.097 / 0.726 mW | 0.092 / 0.685 mW |
+| `clk_core` insertion at SS, mean / latest | 351.8 / 387.5 ps | 351.6 / 374.9 ps |
+| `clk_core` insertion at FF, mean / latest | 213.2 / 234.1 ps | 213.1 / 240.6 ps |
+| `clk_core` skew at SS / FF | 53.2 / 36.2 ps | 62.9 / 51.7 ps |
+| func setup, SS / TT / FF | +11.3 / +184.7 / +269.8 ps | +9.9 / +185.0 / +268.3 ps |
+| func hold, SS / TT / FF | +3.5 / +4.6 / +0.3 ps | +20.5 / +8.5 / -1.8 ps |
+| shift setup, SS / TT / FF | +66.5 / +289.7 / +411.6 ps | +58.9 / +280.7 / +398.9 ps |
+| shift hold, SS / TT / FF | +3.5 / +4.6 / +0.3 ps | +20.5 / +8.5 / -1.8 ps |
+| IR drop, VDD / VSS | 1.81% / 1.73% | 1.80% / 1.73% |
+
+Every figure in the route-8 column comes from route-8's sign-off run,
+`make power-table`, `make clock-report` or `scripts/hold_buffers.tcl` on its
+database. The power figures rest on the macros' typical-only views and are
+estimates.
+
+Release 1.0 stays buildable: check out commit edbe36e and run
+`make signoff HUB_RUN=route-6` with an empty build folder.
 
 ## Release 1.0
 
@@ -32,10 +82,11 @@ run and commit. doc/integration.rst is what the core's integrator reads.
 Figures on paths through an SRAM, power and IR drop rest on the macros'
 typical-only views and are estimates.
 
-## Targets
+## Targets of release 1.0
 
 Every figure below comes from run route-6 at commit edbe36e, from the
-sign-off command or the project check named beside it.
+sign-off command or the project check named beside it. Release 1.1's
+figures that differ are in the table above.
 
 | target | requirement | measured | source |
 |---|---|---|---|
@@ -65,8 +116,8 @@ sign-off command or the project check named beside it.
 | netlist against RTL | proved | rtl check passed; equiv passed | sign-off rtl, equiv |
 | hand-off views | GDS, LEF, SS and FF models, netlist, SPEF, SDC, pin order | built, with a manifest; abstract, timing models and chains checked against the layout | `make handoff` |
 
-Worst slack of each mode at each corner, from sign-off's timing reports
-(`scripts/slack_table.py`). Shift runs at 10 ns.
+Worst slack of each mode at each corner in release 1.0, from sign-off's
+timing reports (`scripts/slack_table.py`). Shift runs at 10 ns.
 
 | mode | corner | check | slack (ps) | start point | end point |
 |---|---|---|---|---|---|
@@ -89,8 +140,8 @@ The RTL is frozen (doc/plan.rst, RTL freeze), with the outline fixed at
 221.94 x 138.78 um. Closed: the specification and review table, the
 reference model and its cases, the full RTL, the testbench with coverage
 and mutants, constraints for both modes, the flow from synthesis to GDS,
-the hand-off views with their checks, and sign-off with nothing pending
-(signoff/pending is empty).
+the hand-off views with their checks, and release 1.0's sign-off. Release
+1.1's open items stand in signoff/pending.
 
 Route-3's two open items are closed at their causes (runs/route-5.rst). The
 clock slew at one register came from the tree builder leaving registers on
@@ -98,20 +149,29 @@ branch nets, which the tree stage now moves to leaf buffers. The rtl check's
 unmatched registers came from synthesis renaming the synchronizers'
 stages, which it now keeps by name.
 
-Known weaknesses, none of which fails a check:
+Release 1.1 leaves the items listed above open. Known weaknesses besides,
+none of which fails a check:
 
+- The leaner tree's skew (62.9 ps at SS) and clock-pin slew (43.7 ps at TT)
+  are nearer their bounds (80 ps, 60 ps) than release 1.0's, and the port
+  registers now lie within 39.6 ps of the mean, of 50 ps.
+- The chain ends lie where the cuts of the tree order fall, so the scan port
+  wires grew from 3.6 to 5.1 mm and the re-stitch repairs them with an
+  internal resizer command (`rsz::repair_net_cmd`).
+- The sums macro's clock leads the registers by 14.3 ps at SS against the
+  40 ps target, because its chain hangs below its unit's gate.
+- The threshold-voltage recovery measures power with the last sign-off
+  run's activity, which is missing in a clean build, and a round that meets
+  one path it can't explain is withdrawn whole.
+- Two ungated units, `u_ctrl` and `u_stream_out`, are idle in most cycles
+  of the workload. Gating them would be an RTL change and is not made.
 - The Liberty models are guard-banded against flat timing, per pin at the
   hand-off budgets, because the model writer leaves the block's derates
   aside. The SS view is for setup and the FF view for hold only, and the
   reset inputs' max delay can't be carried by a Liberty arc (doc/integration.rst).
 - The tree stage's hold repair still prints `RSZ-0064` for endpoints that it
   leaves between 0 and 10 ps of margin. A patch mends the ones below 0 ps
-  (7 cells in route-6).
-- Most hold buffers (2,019 of 2,710) serve scan inputs between neighbouring
-  flops of a chain on different leaves of the tree. Chains are stitched by
-  placement before the tree is built.
-- The notch part of the floorplan check was seen failing only on a wire
-  segment wholly inside the notch.
+  (4 cells in route-8).
 - Four mutants survive the mutants check's draw. Each was read against the
   design and none can change an output (doc/plan.rst, Verification).
 - The rtl check leaves 3 of 30,051 compare points to 20,000 random cycles
@@ -134,6 +194,7 @@ platform, Yosys, Verilator, Icarus Verilog, KLayout and Python 3.
 | `make place` | synthesis, floorplan and placement |
 | `make signoff` | every stage from synthesis to GDS, the hand-off views, the full sign-off run and the project's own checks, including those of the views (name the run with `HUB_RUN=`) |
 | `make handoff` | GDS, abstract LEF, guard-banded SS and FF timing models and parasitics, netlist, SDCs, scan chains and pin order in build/flow/handoff, with a manifest and the checks of the views |
+| `make power-table`, `make clock-report` | the power of the final block by group and threshold voltage with the clock gates' open fractions, and the clock tree at SS and FF, from the last sign-off run |
 | `make ci-check`, `make check-slices`, `make check-targets` | floorplan, scan and pin checks; slice registers within 1 um; SLVT share and clock trees |
 | `make four-state`, `make scan-shift` | four-state Icarus simulation after reset, and a shift through every scan chain, on the final netlist |
 
