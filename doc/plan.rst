@@ -661,6 +661,11 @@ from the routed block's threshold-voltage recovery, which took 13,988 cells
 one step slower in route-7 (registers 9.49 mW, logic 4.86 mW, leakage at SS
 0.233 mW) but withdrew its round in route-8, so the release keeps release
 1.0's flavours (registers 9.87 mW, logic 5.00 mW, leakage at SS 0.685 mW).
+A macro path already under the recovery's margin drifted 1.57 ps through the
+clock tree's load there, and the recovery now accepts up to 2 ps of such
+drift, measured by the ECO's own timing, at an endpoint that was under its
+margin before the round. On route-8's routed block it then moved 14,032
+cells (route-9).
 The standard cells draw 19.58 mW in route-8, 14.0% less than release 1.0.
 Sizing cells down at the tree stage (``repair_timing -recover_power``) was
 tried in route-7 and taken out, because it left 2,398 slew limits missed and

@@ -22,6 +22,13 @@ set recover_hold_margin $hold_margin
 set recover_delay_share 0.4
 set recover_rounds 4
 
+# Clock-tree drift accepted at an endpoint already under its margin, in ps
+# Swapped flops load the clock tree less, which moves the macros' clocks too. In route-8 the map
+# macro's accumulate path, at 9.9 ps before the round, lost 1.57 ps that way with no swap near it,
+# and the round was withdrawn whole.
+set recover_drift 2.0
+set drifted 0
+
 # Typical corner
 # Power is compared at TT, which the flow does not time otherwise. The scene stays defined for
 # the rest of the session, where it is looser than SS for setup and than FF for hold.
@@ -362,7 +369,17 @@ for {set round 1} {$round <= $recover_rounds} {incr round} {
                 }
                 if {[llength $swapped_here]} break
             }
+            # An endpoint that was under its margin before the round can move through the clock
+            # tree's load alone, with no swap on or beside its path. Up to recover_drift of such a
+            # move is accepted and becomes its new floor. Anything else withdraws the round.
             if {![llength $swapped_here]} {
+                set name [get_full_name [lindex $pins 0]]
+                set under_name [expr {$side eq "max" ? "under_setup" : "under_hold"}]
+                if {[dict exists [set $under_name] $name] && $missing <= $recover_drift} {
+                    dict set $under_name $name [expr {[dict get [set $under_name] $name] - $missing}]
+                    incr drifted
+                    continue
+                }
                 set withdrawn 1
                 continue
             }

@@ -48,11 +48,13 @@ The ECO's threshold-voltage recovery did nothing in this run. Its log::
     vt_recover: round 1: 15805 cells one step slower, 15805 of them undone, round withdrawn, setup WNS 9.9 ps, hold WNS -10.5 ps (161 s)
 
 In pass 5 a path under its margin had no swapped cell on or beside it, and
-the recovery then withdraws the whole round. Our reading, not yet checked
-endpoint by endpoint, is that one of the three hold endpoints that were
-already under the margin moved by more than the 0.01 ps that it may lose,
-through the load of swapped flops elsewhere on the clock tree. In route-7
-the same step swapped 13,988 cells. The ECO's summary after the stage also
+the recovery then withdraws the whole round. A rerun with debug lines on a
+copy found the path: the map macro's accumulate path to
+``u_propagate.g_map[0].u_map.u_macro/wdata_in[43]``, at 9.9 ps before the
+round and so already under the 10 ps margin, lost 1.57 ps through the load
+of swapped flops on the clock tree. In route-7 the block had 15.1 ps of
+setup before the recovery, and the same step swapped 13,988 cells. The
+mended recovery and its effect on this block are in runs/route-9.rst. The ECO's summary after the stage also
 printed a setup WNS of -1,138.9 ps with no failing setup endpoint, which
 sign-off's setup (+9.9 ps at SS) does not bear out; the session's timing
 after the undone round was not looked into further.
@@ -121,4 +123,6 @@ after their read clocks at SS and 13.6 to 13.7 ps at FF, against 25 ps at SS.
 The standard cells' power target (at most 21.6 mW) and the cell and area
 targets are met by the tree and the re-stitched chains alone. The release
 misses sign-off's hold by 1.8 ps at one endpoint, and it does not carry the
-threshold-voltage recovery. Both stand in the pending list.
+threshold-voltage recovery. Both stand in the pending list. Route-9 took
+this run's routed block through the mended ECO stage, and sign-off's slack
+check then passed (hold +1.9 ps at FF).

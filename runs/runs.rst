@@ -4,7 +4,7 @@ Runs
 One row for every run of the physical flow that decided something. Setup figures are at
 the slow corner (SS, 0.63 V, 100 C) with 5% derates and 30 ps of uncertainty, and they rest
 on typical-only SRAM views derated by 10%, so they are estimates. Figures of place-1 and
-route-1 are the flow's own; those of route-2, route-3 and route-5 to route-8 are sign-off's.
+route-1 are the flow's own; those of route-2, route-3 and route-5 to route-9 are sign-off's.
 
 .. list-table::
    :header-rows: 1
@@ -95,3 +95,12 @@ route-1 are the flow's own; those of route-2, route-3 and route-5 to route-8 are
      - 0
      - 0 router markers; DRC and LVS clean beyond the stock markers
      - 7,907
+   * - `route-9 <route-9.rst>`_
+     - route-8's routed block through the mended ECO stage, then finish and
+       sign-off's slack check only (every slack item passed)
+     - +8.3
+     - 0
+     - +1.9 ps at FF
+     - 0
+     - not run
+     - not measured

@@ -32,10 +32,16 @@ Open in release 1.1 (signoff/pending):
 
 - hold at FF in both modes: -1.8 ps at `s_axis_tvalid` to
   `u_stream_in.pin_valid_q`, whose clock lands about 40 ps after the tree's
-  mean. The ECO only swaps flavours, and every cell on the path is already RVT.
+  mean. The ECO's repair only swaps flavours, and every data cell on the
+  path is already RVT. Route-9, below, passes it after the recovery.
 - the threshold-voltage recovery withdrew its only round in route-8, so the
   release keeps 0.685 mW of standard-cell leakage at SS where route-7
-  reached 0.233 mW.
+  reached 0.233 mW. A macro path already under its margin drifted 1.57 ps
+  through the clock tree's load. The recovery now accepts such drift up to
+  2 ps, and run route-9 took route-8's routed block through the mended ECO
+  stage: 14,032 cells moved to a slower flavour and sign-off's slack check
+  passed, with hold at +1.9 ps at FF (runs/route-9.rst). Only a clean build
+  from this commit can close release 1.1.
 - register data inputs take 319 hold buffers against release 1.0's 271,
   because the leaner tree's skew rose from 53 to 63 ps at SS.
 
