@@ -47,6 +47,10 @@ Sign-off's slack check on the result, against route-8's:
      - +20.5 / +8.5 / -1.8 ps
      - +23.5 / +8.2 / +1.9 ps
 
+Sign-off's power check on the same database (``--only power``) gave
+54.846 mW at TT on the workload, so the standard cells draw 19.02 mW against
+route-8's 19.58 and release 1.0's 22.76 (-16.4%).
+
 Every slack item passed; the check's only failures were the pending rows of
 the scratch copy, under which nothing failed any more. The hold endpoint at
 ``s_axis_tvalid`` passes, as it did after route-7's recovery; which of the
