@@ -448,11 +448,61 @@ puts [exec cat $::env(REPORTS_DIR)/4_clock_tree.txt]
 hub_timing_summary $::env(REPORTS_DIR)/4_cts_before_repair.txt
 puts [exec head -4 $::env(REPORTS_DIR)/4_cts_before_repair.txt]
 
+# Stream input buffers
+# Every input port drives one buffer that the flow puts there. The stream inputs' hold budget
+# counts from the register nearest the tree's mean at every corner, and the stream input
+# registers, clocked from the ungated leaves along the west edge, land after it at FF. In
+# route-10 the repair gave 132 stream inputs a delay cell on each side of their input buffer,
+# 258 of the 319 hold buffers at register data inputs. An input buffer whose output misses the
+# hold margin takes instead the master of the largest delay cell whose delay its path still
+# needs, so that the output stays at or under the margin and the repair has that much less to
+# add; the buffer keeps its name and its place, and the legalization below moves it if the wider
+# cell overlaps. A swap that would leave the output with 100 ps of setup or less is not made:
+# the stream inputs have about 500 ps to spare against their 400 ps budget.
+proc hub_input_hold {margin} {
+    set block [ord::get_db_block]
+    set masters [lmap name {HB4xp67 HB3xp67 HB2xp67 HB1xp67} {[ord::get_db] findMaster ${name}_ASAP7_75t_R}]
+    set swapped [dict create]
+    foreach port [get_ports {s_axis_tdata[*] s_axis_tdest[*] s_axis_tlast s_axis_tvalid m_axis_tready}] {
+        set bterm [$block findBTerm [get_full_name $port]]
+        if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} continue
+        set iterms [[$bterm getNet] getITerms]
+        if {[llength $iterms] != 1} continue
+        set buffer [[lindex $iterms 0] getInst]
+        if {![string match input* [$buffer getName]] || ![regexp {^BUF} [[$buffer getMaster] getName]]} continue
+        set output [sta::find_pin "[$buffer getName]/Y"]
+        set slack [get_property $output slack_min]
+        if {$slack eq "" || $slack >= $margin} continue
+        set original [$buffer getMaster]
+        set kept ""
+        foreach master $masters {
+            $buffer swapMaster $master
+            if {[get_property $output slack_min] <= $margin && [get_property $output slack_max] > 100.0} {
+                set kept $master
+                break
+            }
+        }
+        if {$kept eq ""} {
+            $buffer swapMaster $original
+            continue
+        }
+        dict incr swapped "[$original getName] to [$kept getName]"
+    }
+    dict for {change count} $swapped {
+        puts "Stream input buffers: $count from $change"
+    }
+    if {![dict size $swapped]} {
+        puts "Stream input buffers: none misses the hold margin"
+    }
+}
+
 # Repair at both corners, then legalize what it added
 # The platform keeps every *xp* cell out, the kit's hold delay cells (HB1xp67 to HB4xp67) too.
 # They are freed for this repair alone: at FF an HB4xp67 gives about 35 ps where the BUFx2 that
 # the repair takes otherwise gives about 22 ps, in 1.4 times the width.
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+hub_input_hold $::env(HOLD_SLACK_MARGIN)
+estimate_parasitics -placement
 repair_timing_helper
 hub_hold_patch $::env(HOLD_SLACK_MARGIN) 4
 set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]

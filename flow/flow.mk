@@ -159,6 +159,16 @@ clock-report:
 		HUB_SPEF_SS=$(CLOCK_SPEF)/SS.spef HUB_SPEF_FF=$(CLOCK_SPEF)/FF.spef \
 		HUB_REPORT=$(FLOW_REPORTS)/6_clock_tree_report.txt RUN_LOG_NAME_STEM=6_clock_tree_report
 
+# Timing of scan_en in the shift mode at SS and FF on the sign-off parasitics, one session a
+# corner, like the clock report never starting a stage
+.PHONY: scan-en-report
+scan-en-report:
+	@status=0; for corner in SS FF; do \
+		HUB_CHECK_ODB=$(CLOCK_ODB) HUB_SPEF=$(CLOCK_SPEF)/$$corner.spef HUB_CORNER=$$corner \
+		HUB_REPORT=$(FLOW_REPORTS)/6_scan_en_$$corner.txt FLOW_HOME=$(FLOW_HOME) \
+		openroad -exit -no_splash -threads 2 scripts/scan_en_report.tcl || status=1; \
+	done; exit $$status
+
 include flow/handoff.mk
 include flow/power.mk
 

@@ -199,3 +199,13 @@ The wire check now reads every shape of every wire.
        has no parasitics in ...``; ``FAIL clock_tree_report: HUB_SPEF_FF:
        ... is missing``, exit 1 in every case, and the make rule fails with
        it. Route-6's own inputs give the report in 59 s
+   * - ``scripts/scan_en_report.tcl`` (``make scan-en-report``)
+     - a copy of route-10's final database with the SE pin of
+       ``u_core_reset.stage_q[0]`` moved from the enable's tree to that
+       flop's own D net (written by ``scripts/damage_scan_en.tcl``), read
+       with route-10's SS SPEF; a missing FF SPEF
+     - ``FAIL scan_en_report: u_core_reset.stage_q[0]$_DFF_P_/SE: rise
+       arrives before scan_en does``; ``FAIL scan_en_report: HUB_SPEF:
+       /nonexistent/FF.spef is missing``, exit 1 in both, and no report is
+       written. Route-10's own inputs give the report at SS and at FF, 9,617
+       SE pins each
