@@ -453,15 +453,19 @@ puts [exec head -4 $::env(REPORTS_DIR)/4_cts_before_repair.txt]
 # counts from the register nearest the tree's mean at every corner, and the stream input
 # registers, clocked from the ungated leaves along the west edge, land after it at FF. In
 # route-10 the repair gave 132 stream inputs a delay cell on each side of their input buffer,
-# 258 of the 319 hold buffers at register data inputs. An input buffer whose output misses the
-# hold margin takes instead the master of the largest delay cell whose delay its path still
-# needs, so that the output stays at or under the margin and the repair has that much less to
-# add; the buffer keeps its name and its place, and the legalization below moves it if the wider
-# cell overlaps. A swap that would leave the output with 100 ps of setup or less is not made:
-# the stream inputs have about 500 ps to spare against their 400 ps budget.
+# 258 of the 319 hold buffers at register data inputs. An input buffer whose output has less than
+# input_goal of hold takes instead the master of the delay cell that brings it nearest that goal,
+# so that the repair has that much less to add; the buffer keeps its name and its place, and the
+# legalization below moves it if the wider cell overlaps. The goal is the repair's margin and 25
+# ps more: in route-12 the input s_axis_tvalid, whose path is its input buffer and one AND2, had
+# 13.0 ps at this stage and -2.5 ps at sign-off, since the routed AND2 is faster than the
+# placement's estimate and the port budget's reference register lands earlier against the
+# stream registers once routed. A swap that would leave the output with 100 ps of setup or less
+# is not made: the stream inputs have about 500 ps to spare against their 400 ps budget.
 proc hub_input_hold {margin} {
+    set goal [expr {$margin + 25.0}]
     set block [ord::get_db_block]
-    set masters [lmap name {HB4xp67 HB3xp67 HB2xp67 HB1xp67} {[ord::get_db] findMaster ${name}_ASAP7_75t_R}]
+    set masters [lmap name {HB1xp67 HB2xp67 HB3xp67 HB4xp67} {[ord::get_db] findMaster ${name}_ASAP7_75t_R}]
     set swapped [dict create]
     foreach port [get_ports {s_axis_tdata[*] s_axis_tdest[*] s_axis_tlast s_axis_tvalid m_axis_tready}] {
         set bterm [$block findBTerm [get_full_name $port]]
@@ -472,27 +476,29 @@ proc hub_input_hold {margin} {
         if {![string match input* [$buffer getName]] || ![regexp {^BUF} [[$buffer getMaster] getName]]} continue
         set output [sta::find_pin "[$buffer getName]/Y"]
         set slack [get_property $output slack_min]
-        if {$slack eq "" || $slack >= $margin} continue
+        if {$slack eq "" || $slack >= $goal} continue
         set original [$buffer getMaster]
-        set kept ""
+        set best ""
         foreach master $masters {
             $buffer swapMaster $master
-            if {[get_property $output slack_min] <= $margin && [get_property $output slack_max] > 100.0} {
-                set kept $master
-                break
+            set after [get_property $output slack_min]
+            if {[get_property $output slack_max] <= 100.0} continue
+            if {$best eq "" || abs($after - $goal) < abs([lindex $best 1] - $goal)} {
+                set best [list $master $after]
             }
         }
-        if {$kept eq ""} {
+        if {$best eq "" || abs([lindex $best 1] - $goal) >= abs($slack - $goal)} {
             $buffer swapMaster $original
             continue
         }
-        dict incr swapped "[$original getName] to [$kept getName]"
+        $buffer swapMaster [lindex $best 0]
+        dict incr swapped "[$original getName] to [[lindex $best 0] getName]"
     }
     dict for {change count} $swapped {
         puts "Stream input buffers: $count from $change"
     }
     if {![dict size $swapped]} {
-        puts "Stream input buffers: none misses the hold margin"
+        puts "Stream input buffers: none below [format %.1f $goal] ps of hold"
     }
 }
 
