@@ -227,7 +227,8 @@ those of design.json.
      - The tree stage stitches the chains again in tree order before its
        hold repair (``flow/scan_restitch.tcl``) and writes the chain list
        from the stitched netlist.
-     - the scan-input hold buffers by group in runs/route-7.rst, the check
+     - the scan-input hold buffers by group in runs/route-7.rst and
+       runs/route-13.rst, the check
        of the chain list against the netlist (``make handoff``) and the
        shift simulation (``make scan-shift``)
    * - R5-2
@@ -239,7 +240,8 @@ those of design.json.
        are sized to the slew they need, and the ECO stage moves cells with
        setup slack to spare to a slower flavour (``flow/vt_recover.tcl``).
      - the tables and the recovery's before-and-after figures in
-       runs/route-7.rst and the Power section of the specification
+       runs/route-7.rst and runs/route-13.rst, and the Power section of the
+       specification
    * - R5-3
      - low
      - ``scan_en`` was held constant by case analysis in both modes, so its
@@ -247,8 +249,8 @@ those of design.json.
      - The shift mode times it from its port with the tester's 4 ns budget
        against both clocks, and bounds each clock's budget at the other
        clock's flops by one shift period instead of the 1 ns crossing bound.
-     - sign-off's shift mode, and the insertion and slack in
-       doc/integration.rst
+     - sign-off's shift mode, and the insertion and slack from ``make
+       scan-en-report`` in runs/route-13.rst and doc/integration.rst
    * - R5-4
      - low
      - The notch part of the floorplan check was seen failing only on a wire
@@ -265,7 +267,7 @@ those of design.json.
        after the leaner tree, and each macro clock's lead and the write-clock
        offset are measured on the routed block (``make clock-report``).
      - the lead and offset table and the hold buffers by group in
-       runs/route-7.rst
+       runs/route-7.rst and runs/route-13.rst
    * - R5-6
      - low
      - The scan-shift simulation reads only the chain lengths from the chain

@@ -5,10 +5,9 @@ Hubnerite-LA is delivered as one flat ASAP7 hard macro, one instance in each
 encoder core. These notes give what the core's integrator needs to place,
 supply, clock, time and test it. The ports and their behaviour are in the
 interface specification, and the floorplan and budgets in the block
-specification. Every figure here comes from run route-8 (commit 8ea52f4),
+specification. Every figure here comes from run route-13 (commit 709cd28),
 the clean build of release 1.1 that the README reports, unless it names
-another run. Route-8 misses sign-off's hold by 1.8 ps at FF at one endpoint
-(``s_axis_tvalid``), which the README lists as open. Figures on paths through an SRAM, and the
+another run. Figures on paths through an SRAM, and the
 power and drop figures, rest on the macros' typical-only views and are
 estimates.
 
@@ -124,9 +123,9 @@ on VDD and 1.73% on VSS, of the 2% that the specification allows, so the chip's 
 drop the rest. A chip grid with a coarser pitch gives fewer sources
 and more drop inside the block.
 
-The block draws 55.4 mW at TT on the workload run, with the macros at their
-estimated power (35.8 mW of it). The standard cells draw 19.6 mW, of which
-the clock tree 4.7 mW and the registers 9.9 mW.
+The block draws 54.8 mW at TT on the workload run, with the macros at their
+estimated power (35.8 mW of it). The standard cells draw 19.0 mW, of which
+the clock tree 4.6 mW and the registers 9.5 mW.
 
 Clocks and resets
 -----------------
@@ -146,15 +145,15 @@ mean arrival below, which the timing models include in their arcs.
    * - ``clk_core``, mean arrival at the registers
      - 351.6 ps
      - 262.7 ps
-     - 213.1 ps
+     - 213.0 ps
    * - ``clk_core``, earliest and latest register
-     - 312.0, 374.9 ps
-     -
-     - 188.9, 240.6 ps
+     - 312.3, 375.1 ps
+     - 233.1, 287.8 ps
+     - 189.0, 240.6 ps
    * - ``clk_reg``, mean arrival at the registers
-     - 108.8 ps
-     - 81.4 ps
-     - 66.1 ps
+     - 108.5 ps
+     - 81.1 ps
+     - 65.9 ps
 
 ``rst_core_n`` and ``rst_reg_n`` are active low and are synchronized inside
 the block, each by two flip-flops in its own domain, so a reset takes effect
@@ -177,9 +176,11 @@ Both streams take 400 ps of the 1,000 ps period outside the block, in and
 out, and the register port 2.5 ns of its 5 ns period. Every stream input is
 registered at the pin, and every output is driven from a flip-flop. The
 budgets count from the mean clock arrival above, and the port registers lie
-within 39.6 ps of it at every corner (sign-off allows 50 ps on ``clk_core``). The block
+within 39.3 ps of it at every corner (sign-off allows 50 ps on ``clk_core``). The block
 was closed to these budgets with a BUFx4 driving each input and 10 fF on
-each output. Its worst slack in route-8:
+each output. Each stream input's buffer at the pin is a hold delay cell
+(HB1xp67 to HB4xp67), so the inputs' hold against the budget is met inside
+the block. Its worst slack in route-13:
 
 .. list-table::
    :header-rows: 1
@@ -193,75 +194,75 @@ each output. Its worst slack in route-8:
    * - func
      - SS
      - setup
-     - 9.9
-     - ``u_propagate.g_map[0].u_map.u_macro/rdata_out[25]``
-     - ``u_propagate.g_map[0].u_map.u_macro/wdata_in[43]``
+     - 10.1
+     - ``u_propagate.g_map[1].forward_hit_q$_SDFF_PP0_/QN``
+     - ``u_propagate.g_map[1].u_map.u_macro/wdata_in[10]``
    * - func
      - SS
      - hold
-     - 20.5
-     - ``s_axis_tvalid``
-     - ``u_stream_in.pin_valid_q$_SDFF_PP0_/D``
+     - 23.7
+     - ``u_propagate.g_map[0].forward_word_q[2]$_DFF_P_/QN``
+     - ``u_propagate.g_map[0].forward_word_q[0]$_DFF_P_/SI``
    * - func
      - TT
      - setup
-     - 185.0
+     - 196.3
+     - ``u_propagate.g_map[0].u_map.u_macro/rdata_out[1]``
+     - ``u_propagate.g_map[0].u_map.u_macro/wdata_in[1]``
+   * - func
+     - TT
+     - hold
+     - 15.5
+     - ``u_propagate.g_map[0].forward_word_q[2]$_DFF_P_/QN``
+     - ``u_propagate.g_map[0].forward_word_q[0]$_DFF_P_/SI``
+   * - func
+     - FF
+     - setup
+     - 280.8
      - ``m_axis_tready``
      - ``u_stream_out.m_axis_tdata[6]$_DFFE_PP_/D``
    * - func
-     - TT
-     - hold
-     - 8.5
-     - ``s_axis_tvalid``
-     - ``u_stream_in.pin_valid_q$_SDFF_PP0_/D``
-   * - func
-     - FF
-     - setup
-     - 268.3
-     - ``m_axis_tready``
-     - ``u_stream_out.m_axis_tdata[6]$_DFFE_PP_/D``
-   * - func
      - FF
      - hold
-     - -1.8
-     - ``s_axis_tvalid``
-     - ``u_stream_in.pin_valid_q$_SDFF_PP0_/D``
+     - 7.7
+     - ``u_search.sums_data[50]$_SDFF_PN0_/QN``
+     - ``u_decide.u_sums.u_macro/wdata_in[50]``
    * - shift
      - SS
      - setup
-     - 58.9
+     - 6.2
      - ``rst_core_n``
-     - ``u_search.reference_sum_q[88]$_SDFFE_PP0P_/D``
+     - ``u_stream_in.skid_valid_q[1]$_SDFF_PP0_/D``
    * - shift
      - SS
      - hold
-     - 20.5
-     - ``s_axis_tvalid``
-     - ``u_stream_in.pin_valid_q$_SDFF_PP0_/D``
+     - 23.7
+     - ``u_propagate.g_map[0].forward_word_q[2]$_DFF_P_/QN``
+     - ``u_propagate.g_map[0].forward_word_q[0]$_DFF_P_/SI``
    * - shift
      - TT
      - setup
-     - 280.7
+     - 260.9
      - ``rst_core_n``
      - ``u_search.reference_sum_q[88]$_SDFFE_PP0P_/D``
    * - shift
      - TT
      - hold
-     - 8.5
-     - ``s_axis_tvalid``
-     - ``u_stream_in.pin_valid_q$_SDFF_PP0_/D``
+     - 15.5
+     - ``u_propagate.g_map[0].forward_word_q[2]$_DFF_P_/QN``
+     - ``u_propagate.g_map[0].forward_word_q[0]$_DFF_P_/SI``
    * - shift
      - FF
      - setup
-     - 398.9
+     - 384.9
      - ``rst_core_n``
      - ``u_search.reference_sum_q[88]$_SDFFE_PP0P_/D``
    * - shift
      - FF
      - hold
-     - -1.8
-     - ``s_axis_tvalid``
-     - ``u_stream_in.pin_valid_q$_SDFF_PP0_/D``
+     - 7.7
+     - ``u_search.sums_data[50]$_SDFF_PN0_/QN``
+     - ``u_decide.u_sums.u_macro/wdata_in[50]``
 
 Scan
 ----
@@ -289,9 +290,7 @@ In the shift mode ``scan_en`` is timed from its pin with the tester's budget,
 clock arrival, against both ``clk_core`` and ``clk_reg``. Each scan flop's
 enable is checked against its own clock's budget. The other clock's budget
 is bounded by one shift period rather than by the 1 ns crossing bound,
-since those flops are no crossing for the enable. In route-8 every shift
-path met setup and hold at every corner but the one stream input named
-above, which is no scan path. On release 1.0's layout (route-6) the enable's
-tree reached the 9,617 enable pins in 163 to 449 ps at SS and 96 to 312 ps
-at FF, with hold slack at least 21.6 ps at FF; it was not measured again on
-route-8.
+since those flops are no crossing for the enable. In route-13 the enable
+reaches the 9,617 enable pins in 134.2 to 532.6 ps at SS and 76.0 to 310.1
+ps at FF from its input buffer, with at least 5,026.2 ps of setup and 53.7
+ps of hold at every corner against either clock (``make scan-en-report``).

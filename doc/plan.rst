@@ -654,22 +654,22 @@ it would be a new enable, not a change to one, so it is not made.
 
 Release 1.1 aims the recovery at the groups in that order. The clock
 buffers come first: larger leaf clusters without dummy loads, and leaves
-and gates sized to the slew that they need, took them from 7.72 to 4.66 mW
-in route-8 (698 cells). The re-stitched chains took the hold buffers from
-2,717 cells to 747 and 0.16 to 0.01 mW. The registers and logic were to gain
-from the routed block's threshold-voltage recovery, which took 13,988 cells
-one step slower in route-7 (registers 9.49 mW, logic 4.86 mW, leakage at SS
-0.233 mW) but withdrew its round in route-8, so the release keeps release
-1.0's flavours (registers 9.87 mW, logic 5.00 mW, leakage at SS 0.685 mW).
-A macro path already under the recovery's margin drifted 1.57 ps through the
-clock tree's load there, and the recovery now accepts up to 2 ps of such
-drift, measured by the ECO's own timing, at an endpoint that was under its
-margin before the round. On route-8's routed block it then moved 14,032
-cells (route-9).
-The standard cells draw 19.58 mW in route-8, 14.0% less than release 1.0.
-Sizing cells down at the tree stage (``repair_timing -recover_power``) was
-tried in route-7 and taken out, because it left 2,398 slew limits missed and
-the global route 26 ps short of setup.
+and gates sized to the slew that they need, took them from 7.72 to
+4.62 mW (698 cells) in route-13. The re-stitched chains took the
+hold buffers from 2,717 cells to 635 and 0.16 to 0.006 mW, and the
+stream input buffers that take a delay cell's master took the register data
+group from 319 hold buffers to 208. The registers and logic gain from the
+routed block's threshold-voltage recovery, which moved 13,878 cells one
+step slower in route-13 (registers 9.83 to 9.49 mW, logic 5.01 to
+4.86 mW, standard-cell leakage at SS 0.726 to 0.231 mW). A macro
+path already under the recovery's margin drifted 1.57 ps through the clock
+tree's load in route-8, where the recovery withdrew its round; it now
+accepts up to 2 ps of such drift, measured by the ECO's own timing, at an
+endpoint that was under its margin before the round (route-9, route-10).
+The standard cells draw 19.02 mW in route-13, 16.4% less than
+release 1.0. Sizing cells down at the tree stage (``repair_timing
+-recover_power``) was tried in route-7 and taken out, because it left 2,398
+slew limits missed and the global route 26 ps short of setup.
 
 Verification
 ------------

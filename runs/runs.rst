@@ -4,7 +4,7 @@ Runs
 One row for every run of the physical flow that decided something. Setup figures are at
 the slow corner (SS, 0.63 V, 100 C) with 5% derates and 30 ps of uncertainty, and they rest
 on typical-only SRAM views derated by 10%, so they are estimates. Figures of place-1 and
-route-1 are the flow's own; those of route-2, route-3 and route-5 to route-9 are sign-off's.
+route-1 are the flow's own; those of route-2, route-3 and route-5 onwards are sign-off's.
 
 .. list-table::
    :header-rows: 1
@@ -104,3 +104,41 @@ route-1 are the flow's own; those of route-2, route-3 and route-5 to route-9 are
      - 0
      - not run
      - not measured
+   * - `route-10 <route-10.rst>`_
+     - the clean build of the mended recovery: GDS, hand-off views, full
+       sign-off (FAIL: two pending rows with nothing under them), every
+       project check passed
+     - +8.3
+     - 0
+     - +1.9 ps at FF
+     - 0
+     - 0 router markers; DRC and LVS clean beyond the stock markers
+     - 7,907
+   * - `route-11 <route-11.rst>`_
+     - the clean build of release 1.1's first candidate: GDS, hand-off
+       views, full sign-off (SIGNOFF PASS), every project check passed
+     - +8.3
+     - 0
+     - +1.9 ps at FF
+     - 0
+     - 0 router markers; DRC and LVS clean beyond the stock markers
+     - 7,907
+   * - `route-12 <route-12.rst>`_
+     - stream input buffers as delay cells: GDS, hand-off views, full
+       sign-off (FAIL: hold at FF, one endpoint), every project check passed
+     - +7.8 (shift), +10.2 (func)
+     - 0
+     - -2.5 ps at FF (1 endpoint)
+     - 0
+     - 0 router markers; DRC and LVS clean beyond the stock markers
+     - 7,900
+   * - `route-13 <route-13.rst>`_
+     - release 1.1: stream input buffers aimed at the hold margin plus 25
+       ps; GDS, hand-off views, full sign-off (SIGNOFF PASS, and PASS with
+       --release), every project check passed
+     - +6.2 (shift), +10.1 (func)
+     - 0
+     - +7.7 ps at FF
+     - 0
+     - 0 router markers; DRC and LVS clean beyond the stock markers
+     - 7,899

@@ -7,13 +7,13 @@ newest frame to the oldest to propagate costs, and issues a decision record
 for each frame. It is built as one flat ASAP7 hard macro for 1.0 GHz, with
 16 search lanes, about 50,000 standard cells and seven SRAM macros.
 
-Release 1.1 is not signed off. Its clean build, run route-8 (commit
-8ea52f4), ended `SIGNOFF FAIL` on one hold endpoint, missed by 1.8 ps at
-FF, with every other check of the sign-off command and every check of the
-project's own passing on the same database (runs/route-8.rst). Release 1.0,
-run route-6, is signed off.
+Release 1.1 is signed off. Its clean build, run route-13 (commit 709cd28),
+ended `SIGNOFF PASS hubnerite: 29 passed`, with every check of the
+project's own passing on the same database, and `signoff run --release` on
+that database, run once, ended `SIGNOFF PASS` as well (runs/route-13.rst).
+Release 1.0, run route-6, stays signed off.
 
-![routed layout, run route-8](runs/route-8.png)
+![routed layout, run route-13](runs/route-13.png)
 
 ## Release 1.1
 
@@ -21,52 +21,62 @@ Release 1.1 takes back the power and area that closure spent, at the same
 RTL, clocks, outline, pins and budgets. The clock tree has larger leaf
 clusters, no dummy loads, and leaf buffers and clock gates sized to the
 slew that they need. The scan chains are stitched again in tree order after
-the tree, the ECO stage can move cells with setup to spare to a slower
-threshold voltage, and the shift mode now times `scan_en`. The development
-run is route-7 (runs/route-7.rst), and runs/signoff.csv holds its figures,
-recorded by a `--record` run on its database. The clean build is run
-route-8 from commit 8ea52f4, and `signoff run --release` on its database,
-run once, ended `SIGNOFF FAIL`, failing `slack` only.
+the tree, the ECO stage moves cells with setup to spare to a slower
+threshold voltage, and the shift mode now times `scan_en`. Each stream input buffer whose input needs hold delay takes a hold delay cell's master before the tree stage's repair.
+The development run is route-7 (runs/route-7.rst), and runs/signoff.csv
+holds its figures, recorded by a `--record` run on its database; the record
+check of the clean build compares against them and passed. Clean builds on
+the way: route-8 missed hold by 1.8 ps at FF and its recovery withdrew its
+round, route-10 passed every timing item but kept two pending rows that
+nothing failed under any more, route-11 (commit 61581d5) passed
+sign-off and its --release run passed too, and route-12 (commit 70950dc), the first build with delay-cell input buffers, missed hold by 2.5 ps at FF at `s_axis_tvalid`, which route-13 mends.
+
+Targets of release 1.1 against release 1.0:
+
+- standard-cell power at most 21.6 mW: 19.02 mW, -16.4% (met)
+- fewer cells and less cell area than 52,718 and 8,277.66 um2: 49,836 and
+  7,899.4 um2 (met)
+- every check of release 1.0 still passing: SIGNOFF PASS (met)
+- at most 500 hold buffers at scan inputs and at most 1,200 in all: 49
+  and 631 (met)
+- no more hold buffers than release 1.0 in any other group:
+  map write inputs 14 (release 1.0: 14), sums macro inputs 36 (42) and register data
+  inputs 208 (271) are met; logic inputs take 318 against 239, which is missed
+  (listed below)
 
 Open in release 1.1 (signoff/pending):
 
-- hold at FF in both modes: -1.8 ps at `s_axis_tvalid` to
-  `u_stream_in.pin_valid_q`, whose clock lands about 40 ps after the tree's
-  mean. The ECO's repair only swaps flavours, and every data cell on the
-  path is already RVT. Route-9, below, passes it after the recovery.
-- the threshold-voltage recovery withdrew its only round in route-8, so the
-  release keeps 0.685 mW of standard-cell leakage at SS where route-7
-  reached 0.233 mW. A macro path already under its margin drifted 1.57 ps
-  through the clock tree's load. The recovery now accepts such drift up to
-  2 ps, and run route-9 took route-8's routed block through the mended ECO
-  stage: 14,032 cells moved to a slower flavour and sign-off's slack check
-  passed, with hold at +1.9 ps at FF (runs/route-9.rst). Only a clean build
-  from this commit can close release 1.1.
-- register data inputs take 319 hold buffers against release 1.0's 271,
-  because the leaner tree's skew rose from 53 to 63 ps at SS.
+- hold buffers that serve logic inputs alone: 318 against release 1.0's 239.
+  Release 1.0 had 125 buffers that served several groups, 93 of them logic
+  and scan inputs together; the re-stitched chains give every scan input a
+  buffer of its own, so those buffers now count as logic only. Counted in
+  every group that they serve, logic inputs take 323 against 337. No attempt
+  aimed at this group alone has been made.
 
-| figure | release 1.0 (route-6) | release 1.1 (route-8) |
+| figure | release 1.0 (route-6) | release 1.1 (route-13) |
 |---|---|---|
-| cells, placed and routed | 52,718 | 49,948 |
-| cell area | 8,277.7 um2 | 7,906.9 um2 |
-| hold buffers: map write, sums macro, register D, scan, logic, shared | 14, 42, 271, 2,019, 239, 125 (2,710) | 14, 36, 319, 49, 319, 6 (743) |
-| standard-cell power at TT, workload | 22.76 mW | 19.58 mW (-14.0%) |
-| clock buffers, registers, logic, hold buffers, clock gates | 7.72, 9.83, 5.01, 0.16, 0.04 mW | 4.66, 9.87, 5.00, 0.01, 0.04 mW |
-| block power at TT, macros 35.8 mW of it | 58.6 mW | 55.4 mW |
-| standard-cell leakage, TT / SS (100 C) | 0.097 / 0.726 mW | 0.092 / 0.685 mW |
-| `clk_core` insertion at SS, mean / latest | 351.8 / 387.5 ps | 351.6 / 374.9 ps |
-| `clk_core` insertion at FF, mean / latest | 213.2 / 234.1 ps | 213.1 / 240.6 ps |
-| `clk_core` skew at SS / FF | 53.2 / 36.2 ps | 62.9 / 51.7 ps |
-| func setup, SS / TT / FF | +11.3 / +184.7 / +269.8 ps | +9.9 / +185.0 / +268.3 ps |
-| func hold, SS / TT / FF | +3.5 / +4.6 / +0.3 ps | +20.5 / +8.5 / -1.8 ps |
-| shift setup, SS / TT / FF | +66.5 / +289.7 / +411.6 ps | +58.9 / +280.7 / +398.9 ps |
-| shift hold, SS / TT / FF | +3.5 / +4.6 / +0.3 ps | +20.5 / +8.5 / -1.8 ps |
+| cells, placed and routed | 52,718 | 49,836 |
+| cell area | 8,277.7 um2 | 7,899.4 um2 |
+| hold buffers: map write, sums macro, register D, scan, logic, shared | 14, 42, 271, 2,019, 239, 125 (2,710) | 14, 36, 208, 49, 318, 6 (631) |
+| hold buffers counted in every group that they serve: register D, logic | 291, 337 | 212, 323 |
+| standard-cell power at TT, workload | 22.76 mW | 19.02 mW (-16.4%) |
+| clock buffers, registers, logic, hold buffers, clock gates | 7.72, 9.83, 5.01, 0.16, 0.04 mW | 4.62, 9.49, 4.86, 0.01, 0.04 mW |
+| block power at TT, macros 35.8 mW of it | 58.6 mW | 54.8 mW |
+| standard-cell leakage, TT / SS (100 C) | 0.097 / 0.726 mW | 0.026 / 0.231 mW |
+| `clk_core` insertion at SS, mean / latest | 351.8 / 387.5 ps | 351.6 / 375.1 ps |
+| `clk_core` insertion at FF, mean / latest | 213.2 / 234.1 ps | 213.0 / 240.6 ps |
+| `clk_core` skew at SS / FF | 53.2 / 36.2 ps | 62.8 / 51.7 ps |
+| clock-pin slew at TT, port skew | 21.9, 20.9 ps | 43.5, 39.3 ps |
+| func setup, SS / TT / FF | +11.3 / +184.7 / +269.8 ps | +10.1 / +196.3 / +280.8 ps |
+| func hold, SS / TT / FF | +3.5 / +4.6 / +0.3 ps | +23.7 / +15.5 / +7.7 ps |
+| shift setup, SS / TT / FF | +66.5 / +289.7 / +411.6 ps | +6.2 / +260.9 / +384.9 ps |
+| shift hold, SS / TT / FF | +3.5 / +4.6 / +0.3 ps | +23.7 / +15.5 / +7.7 ps |
 | IR drop, VDD / VSS | 1.81% / 1.73% | 1.80% / 1.73% |
 
-Every figure in the route-8 column comes from route-8's sign-off run,
+Every figure in the route-13 column comes from route-13's sign-off run,
 `make power-table`, `make clock-report` or `scripts/hold_buffers.tcl` on its
 database. The power figures rest on the macros' typical-only views and are
-estimates.
+estimates. The 134 stream input buffers that are delay cells count as port buffers, not as hold buffers, in `scripts/hold_buffers.tcl`.
 
 Release 1.0 stays buildable: check out commit edbe36e and run
 `make signoff HUB_RUN=route-6` with an empty build folder.
@@ -158,14 +168,14 @@ stages, which it now keeps by name.
 Release 1.1 leaves the items listed above open. Known weaknesses besides,
 none of which fails a check:
 
-- The leaner tree's skew (62.9 ps at SS) and clock-pin slew (43.7 ps at TT)
+- The leaner tree's skew (62.8 ps at SS) and clock-pin slew (43.5 ps at TT)
   are nearer their bounds (80 ps, 60 ps) than release 1.0's, and the port
-  registers now lie within 39.6 ps of the mean, of 50 ps.
+  registers now lie within 39.3 ps of the mean, of 50 ps (route-13).
 - The chain ends lie where the cuts of the tree order fall, so the scan port
   wires grew from 3.6 to 5.1 mm and the re-stitch repairs them with an
   internal resizer command (`rsz::repair_net_cmd`).
-- The sums macro's clock leads the registers by 14.3 ps at SS against the
-  40 ps target, because its chain hangs below its unit's gate.
+- The sums macro's clock leads the registers by 15.1 ps at SS against the
+  40 ps target (route-13), because its chain hangs below its unit's gate.
 - The threshold-voltage recovery measures power with the last sign-off
   run's activity, which is missing in a clean build, and a round that meets
   one path it can't explain is withdrawn whole.
@@ -177,7 +187,7 @@ none of which fails a check:
   reset inputs' max delay can't be carried by a Liberty arc (doc/integration.rst).
 - The tree stage's hold repair still prints `RSZ-0064` for endpoints that it
   leaves between 0 and 10 ps of margin. A patch mends the ones below 0 ps
-  (4 cells in route-8).
+  (4 cells in route-13).
 - Four mutants survive the mutants check's draw. Each was read against the
   design and none can change an output (doc/plan.rst, Verification).
 - The rtl check leaves 3 of 30,051 compare points to 20,000 random cycles
@@ -200,7 +210,7 @@ platform, Yosys, Verilator, Icarus Verilog, KLayout and Python 3.
 | `make place` | synthesis, floorplan and placement |
 | `make signoff` | every stage from synthesis to GDS, the hand-off views, the full sign-off run and the project's own checks, including those of the views (name the run with `HUB_RUN=`) |
 | `make handoff` | GDS, abstract LEF, guard-banded SS and FF timing models and parasitics, netlist, SDCs, scan chains and pin order in build/flow/handoff, with a manifest and the checks of the views |
-| `make power-table`, `make clock-report` | the power of the final block by group and threshold voltage with the clock gates' open fractions, and the clock tree at SS and FF, from the last sign-off run |
+| `make power-table`, `make clock-report`, `make scan-en-report` | the power of the final block by group and threshold voltage with the clock gates' open fractions, the clock tree at SS and FF, and `scan_en`'s insertion and slack in the shift mode at SS and FF, from the last sign-off run |
 | `make ci-check`, `make check-slices`, `make check-targets` | floorplan, scan and pin checks; slice registers within 1 um; SLVT share and clock trees |
 | `make four-state`, `make scan-shift` | four-state Icarus simulation after reset, and a shift through every scan chain, on the final netlist |
 
