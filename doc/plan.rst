@@ -671,6 +671,157 @@ release 1.0. Sizing cells down at the tree stage (``repair_timing
 -recover_power``) was tried in route-7 and taken out, because it left 2,398
 slew limits missed and the global route 26 ps short of setup.
 
+Spare cells and metal-only ECOs
+-------------------------------
+
+Once the base layers are frozen on a chip, a functional fix has to be made in
+the metal layers alone. The block therefore carries spare cells in islands,
+placed and fixed before global placement, and the flow has a stage that
+rewires them without touching any cell.
+
+Sizing. We size the islands from a representative change: a sticky
+``IRQ_STATUS`` bit for a propagate-map saturation with its ``IRQ_ENABLE``
+bit, where the accumulate stage's clamp sets an event flop, the control unit
+counts the events in 7 bits that ride in the status mailbox's unused payload
+bits 31:25, and the register unit raises the interrupt when the captured count
+changes, as it does for the protocol error count. The change also carries the
+usual small fixes: an inverted enable, a gated enable, one more mux term and
+one more compare bit. ``make spare-sizing`` (spares/size.sh) applies
+spares/representative.patch to a copy of the RTL and maps the added logic
+alone to the island's cell kinds at LVT, every other kind dont_use, because a
+change mapped to the full library needs kinds that no island holds (3-input
+gates, half adders, plain flops). It adds 135 cells:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - kind
+     - accumulate stage (clk_core)
+     - control unit (clk_core)
+     - register unit (clk_reg)
+     - total
+   * - flops
+     - 1
+     - 14
+     - 9
+     - 24
+   * - NOR2
+     - 1
+     - 13
+     - 20
+     - 34
+   * - INV
+     - 1
+     - 17
+     - 7
+     - 25
+   * - AOI21
+     - 0
+     - 5
+     - 11
+     - 16
+   * - NAND2
+     - 0
+     - 11
+     - 4
+     - 15
+   * - OAI21
+     - 0
+     - 7
+     - 2
+     - 9
+   * - XNOR2, XOR2
+     - 0
+     - 1
+     - 7
+     - 8
+   * - AO22, AOI22
+     - 3
+     - 0
+     - 1
+     - 4
+
+Each added flop is one to three gates from a flop, so we allow two hold delay
+cells for each of them.
+
+Islands. Every island holds the same 21 LVT cells: two ``SDFHx1`` scan flops
+of its clock domain, one ``NAND2x1``, two ``NOR2x1``, one each of
+``AOI21x1``, ``OAI21x1`` and ``AOI22x1``, two ``AO22x1``, one each of
+``XOR2x1`` and ``XNOR2x1``, two ``INVx1``, one ``BUFx2``, two ``HB1xp67`` and
+two ``HB3xp67`` hold delay cells (two for each flop) and a ``TIEHIx1`` and a
+``TIELOx1``. The kit has no MUX2, so the island's mux is an ``AO22x1`` with
+one of its inverters on the select. Gate inputs and flop data inputs are tied
+low by the island's own tie cell, and no output drives anything. The
+clk_core islands stand on an 8 x 5 grid over the core, one at the centre of
+each grid cell, so that no point of the floor is more than 19.1 um from a
+grid point. Points in the notch are dropped, and points on a macro move to
+the nearest free sites, which are the channels between the window banks.
+The register unit and the control unit share the east end of the strip under
+the notch, so that area takes six clk_reg islands and three more clk_core
+islands, and one more clk_core island stands between the sums macro and the
+notch. That makes 38 clk_core and 6 clk_reg islands, 924 cells.
+
+Every register must lie within 25 um of the centre of a full island of its
+own clock domain. scripts/check_spares.tcl measures that distance for every
+register, and holds every spare to its master, place, fixed status and
+connections. It runs in ``make ci-check`` on the placed block and in ``make
+signoff`` on the routed one. Around the register and control units, the
+18 islands within reach hold 24 clk_core and 12 clk_reg flops, 36 NOR2, 18
+NAND2, 36 INV, 18 AOI21, 18 OAI21 and 72 hold delay cells, against the
+representative change's 15 and 9 flops, 33 NOR2, 15 NAND2, 24 INV, 16 AOI21
+and 9 OAI21.
+
+Spare flops. The scan and chain scripts stop on a scan flop that has no clock
+or no chain, and the tree builder stops on a dont_touch flop. Each spare flop
+therefore has its clock pin on its domain's ungated clock port net before the
+tree is built, its D tied, its SE on ``scan_en``, and it sits in the
+tree-order chains like any other flop, but never at a chain's end, where it
+would drive the long wire to the scan output and the resizers would upsize
+it. It is not dont_touch. A change that needs an enabled register builds the
+enable with a spare AO22 that recirculates the flop's output, because a spare
+behind a unit's clock gate would miss the edges of the registers that it
+serves. The other spares and the tie nets are dont_touch, which keeps buffer
+removal and the resizers off them, and the threshold-voltage recovery and the
+routed ECO stage leave every ``spare_*`` instance alone by name.
+
+Threshold voltage. The spares are LVT. A metal-only change can't change a
+cell's threshold voltage, and a spare may have to close a 1 GHz path: an LVT
+x1 gate is as fast as the logic that synthesis maps, while RVT would be up to
+39% slower at SS. SLVT would be faster still but counts against the SLVT cap
+of 35% and leaks the most.
+
+Timing reserve. A change taps a net with a spare gate's input up to 25 um
+away: 4.3 fF of wire (0.173 fF/um) and 1.0 fF of pin, which an x1 driver turns
+into 34 ps at SS (6.4 ps/fF in the kit's tables). A metal-only change can't
+win that back by size or threshold voltage, so the threshold-voltage recovery
+keeps a reserve of 35 ps on top of its 10 ps setup margin on every path that
+starts or ends in the control unit or in a map's accumulate stage
+(``u_ctrl.*``, ``u_propagate.g_map*``). A path that was already under 45 ps
+before the recovery keeps the slack that it had. The recovery's report gives
+the worst setup slack at SS on those paths.
+
+The ECO stage. An ECO keeps the released RTL and scripts as they are, so that
+make rebuilds the release. The change is a netlist patch: each new cell with
+its kind (and clock domain, for a flop), the nets its inputs join, and the
+existing inputs that move onto its output. ``make metal-eco ECO=name``
+first compares the start database with the release's base-layer reference,
+written at hand-off (every instance's name, master, place, orientation and
+status, fill and taps included, as a SHA-256 and a count per master), and
+fails on any difference. It maps each new cell onto the nearest free spare
+with the same Liberty function, and for a flop the same clock domain, within
+50 um of the pins that it joins, releases the spare's inputs from their tie
+and rewires them. It removes the fill cells, routes the touched nets again
+by an incremental global route and the detailed router, puts the fill back
+in the same sites, and then fails unless the base-layer list is exactly as
+it was. Extraction and timing follow. A hold miss takes the nearest spare
+hold delay cell, and a setup miss fails, since spares and wires can't win it
+back. A change that needs a cell kind that no island holds, more spares of a
+kind than its region holds, or a resize, a new cell or a move, fails. Each
+ECO has its own sign-off configuration, which includes the project's
+configuration and the same locked limits, names the released database in
+``[frozen]`` and keeps ``base_layers``, ``pins``, ``outline`` and ``ports``.
+
 Verification
 ------------
 

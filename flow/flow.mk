@@ -26,7 +26,8 @@ FLOW_RTL = $(HUB_DESIGN_ROOT)/design.json $(addprefix $(HUB_DESIGN_ROOT)/,$(shel
 SYNTH_INPUTS = $(FLOW_RTL) flow/config.mk flow/synth.tcl constraints/flow.sdc
 FLOORPLAN_INPUTS = flow/lib.tcl flow/timing.tcl flow/floorplan_size.tcl flow/pins.tcl flow/floorplan.tcl \
 	flow/macros.tcl flow/pdn.tcl
-GLOBAL_PLACE_INPUTS = flow/global_place.tcl flow/slices.tcl flow/global_place_post.tcl flow/scan_stitch.tcl
+GLOBAL_PLACE_INPUTS = flow/global_place.tcl flow/slices.tcl flow/spares.tcl flow/global_place_post.tcl \
+	flow/scan_stitch.tcl
 DETAIL_PLACE_INPUTS = flow/connect.tcl flow/detail_place_post.tcl flow/place_report.tcl
 CLOCK_TREE_INPUTS = flow/clock_tree.tcl flow/clock_tree_post.tcl flow/scan_restitch.tcl flow/hold_patch.tcl flow/reports.tcl
 GLOBAL_ROUTE_INPUTS = flow/global_route.tcl flow/global_route_post.tcl
@@ -137,6 +138,16 @@ ci-place: $(FLOW_RESULTS)/3_3_place_gp.odb
 CHECK_ODB ?= $(FLOW_RESULTS)/3_place.odb
 ci-check: $(CHECK_ODB)
 	$(ORFS) run RUN_SCRIPT=scripts/check_floorplan.tcl HUB_CHECK_ODB=$(CHECK_ODB) RUN_LOG_NAME_STEM=check_floorplan
+	$(MAKE) --no-print-directory check-spares CHECK_ODB=$(CHECK_ODB)
+
+# Spare islands against their table, and each register's distance to a full island of its domain
+SPARES_TABLE ?= $(FLOW_RESULTS)/spares.tsv
+HUB_SPARE_USED ?= 0
+.PHONY: check-spares
+check-spares: $(CHECK_ODB)
+	$(ORFS) run RUN_SCRIPT=scripts/check_spares.tcl HUB_CHECK_ODB=$(CHECK_ODB) HUB_SPARES=$(SPARES_TABLE) \
+		HUB_SPARE_REPORT=$(FLOW_REPORTS)/spares_$(basename $(notdir $(CHECK_ODB))).txt HUB_SPARE_USED=$(HUB_SPARE_USED) \
+		RUN_LOG_NAME_STEM=check_spares
 
 # Picture of the placed block
 place-picture: $(FLOW_RESULTS)/3_place.odb
@@ -171,6 +182,7 @@ scan-en-report:
 
 include flow/handoff.mk
 include flow/power.mk
+include flow/metal_eco.mk
 
 # Sources of the drop analysis, for sign-off
 signoff/hubnerite.power.toml: $(FLOW_RESULTS)/6_final.odb flow/power_sources.tcl

@@ -58,6 +58,7 @@ handoff-views:
 	exit $$status
 	python3 scripts/handoff_margin.py $(HANDOFF) $(MODEL_TOLERANCE)
 	$(HANDOFF_ORFS) run RUN_SCRIPT=scripts/handoff_abstract.tcl HUB_HANDOFF=$(HANDOFF) RUN_LOG_NAME_STEM=handoff_abstract
+	$(MAKE) --no-print-directory base-reference BASE_REFERENCE=$(HANDOFF)/hubnerite_base_layers.ref
 	python3 scripts/handoff_manifest.py $(HANDOFF) $(HUB_RUN)
 
 # Checks of the views

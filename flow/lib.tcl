@@ -217,3 +217,38 @@ proc hub_first_stages {domains} {
     }
     return $first_stages
 }
+
+# Flops that must not end a scan chain: synchronizer first stages, and spare flops, since the last
+# flop drives the long wire to its scan output and the resizers would then upsize a spare
+proc hub_no_chain_end {domains} {
+    set excluded [hub_first_stages $domains]
+    dict for {inst clock} $domains {
+        if {[string match spare_* [$inst getName]]} {
+            dict set excluded $inst 1
+        }
+    }
+    return $excluded
+}
+
+# Base layers of a block: every instance with its master, place, orientation and status, fill and
+# taps included, one sorted line each. A metal-only change leaves this list exactly as it was.
+proc hub_base_layers {} {
+    set lines {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        lassign [$inst getLocation] x y
+        lappend lines [join [list [$inst getName] [[$inst getMaster] getName] $x $y [$inst getOrient] \
+            [$inst getPlacementStatus]] "\t"]
+    }
+    return [lsort $lines]
+}
+
+# Writes the base-layer list and returns its SHA-256 and line count
+proc hub_write_base_layers {path} {
+    set lines [hub_base_layers]
+    set output [open $path w]
+    fconfigure $output -translation lf
+    puts -nonewline $output [join $lines "\n"]
+    puts $output ""
+    close $output
+    return [list [lindex [exec sha256sum $path] 0] [llength $lines]]
+}

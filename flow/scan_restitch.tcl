@@ -15,7 +15,7 @@ proc hub_chain_end {chain first_stages} {
         if {![dict exists $first_stages [lindex $chain $index]]} break
     }
     if {$index < 0} {
-        error "scan: a chain holds only synchronizer first stages"
+        error "scan: a chain holds no flop that may end it"
     }
     set last [lindex $chain $index]
     return [concat [lreplace $chain $index $index] [list $last]]
@@ -255,7 +255,7 @@ proc hub_restitch_chains {} {
 
     # Scan flops by clock
     set domains [hub_scan_domains]
-    set first_stages [hub_first_stages $domains]
+    set first_stages [hub_no_chain_end $domains]
     set flops [dict create]
     set leaves [dict create]
     dict for {inst clock} $domains {

@@ -13,7 +13,7 @@ set flops [dict create]
 dict for {inst clock} $domains {
     dict lappend flops $clock $inst
 }
-set first_stages [hub_first_stages $domains]
+set first_stages [hub_no_chain_end $domains]
 
 # Chain order
 # The core flops are cut into vertical stripes of equal count, west to east, one per
@@ -42,7 +42,7 @@ proc hub_chain_end {chain first_stages} {
         if {![dict exists $first_stages [lindex $chain $index]]} break
     }
     if {$index < 0} {
-        error "scan: a chain holds only synchronizer first stages"
+        error "scan: a chain holds no flop that may end it"
     }
     set last [lindex $chain $index]
     return [concat [lreplace $chain $index $index] [list $last]]

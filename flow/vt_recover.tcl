@@ -17,6 +17,42 @@ proc recover_fail {text} {
 set recover_setup_margin 10.0
 set recover_hold_margin $hold_margin
 
+# Setup reserve for a metal-only change
+# A change taps a net with a spare gate's input up to 25 um away: 4.3 fF of wire and 1.0 fF of pin,
+# which an x1 driver turns into 34 ps at SS (6.4 ps/fF in the kit's tables). A metal-only change
+# can't win that back by size or threshold voltage, so paths that start or end in the control unit
+# or in a map's accumulate stage keep the reserve on top of the setup margin.
+set recover_reserve 35.0
+set recover_reserve_patterns {u_ctrl.* u_propagate.g_map*}
+
+proc recover_reserved {path_end} {
+    foreach point [list [get_property $path_end endpoint] [get_property $path_end startpoint]] {
+        set name [get_full_name $point]
+        foreach pattern $::recover_reserve_patterns {
+            if {[string match $pattern $name]} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
+# Endpoints under a floor are kept apart for reserved and other paths, since their floors differ
+proc recover_key {side path_end} {
+    set name [get_full_name [get_property $path_end endpoint]]
+    if {$side eq "max" && [recover_reserved $path_end]} {
+        append name " reserved"
+    }
+    return $name
+}
+
+proc recover_floor {side path_end margin} {
+    if {$side eq "max" && [recover_reserved $path_end]} {
+        return [expr {$margin + $::recover_reserve}]
+    }
+    return $margin
+}
+
 # One step towards RVT adds up to 39% of a cell's delay at SS in the kit's tables, and the
 # slower edge adds a little at the next stage. A batch counts 40%.
 set recover_delay_share 0.4
@@ -108,6 +144,17 @@ proc recover_figures {} {
         dict set figures $key [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] $side]]
     }
     dict set figures setup_tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+
+    # Worst setup slack at SS on the reserved paths, searched up to 50 ps above their floor
+    set reach [expr {$::recover_setup_margin + $::recover_reserve + 50.0}]
+    set reserved_worst $reach
+    foreach end [find_timing_paths -path_delay max -slack_max $reach -group_path_count 1000000 \
+        -endpoint_path_count 4 -unique_paths_to_endpoint] {
+        if {[recover_reserved $end]} {
+            set reserved_worst [expr {min($reserved_worst, [get_property $end slack])}]
+        }
+    }
+    dict set figures reserved_setup $reserved_worst
     dict set figures hold_tns [sta::time_sta_ui [sta::total_negative_slack_cmd min]]
     dict set figures slew [sta::max_slew_violation_count]
     dict set figures capacitance [sta::max_capacitance_violation_count]
@@ -167,6 +214,7 @@ proc recover_clock_cells {} {
 }
 
 # Candidates
+# Spare cells keep their flavour.
 set clock_cells [recover_clock_cells]
 set candidates {}
 set original [dict create]
@@ -174,7 +222,7 @@ foreach cell [sta::network_leaf_instances] {
     set inst [sta::sta_to_db_inst $cell]
     set master [$inst getMaster]
     if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]
-        || [dict exists $clock_cells [$inst getName]]} continue
+        || [dict exists $clock_cells [$inst getName]] || [string match spare_* [$inst getName]]} continue
     if {[hub_flavour $master -1] eq ""} continue
     lappend candidates $cell
     dict set original $cell [$master getName]
@@ -193,10 +241,12 @@ foreach cell $candidates {
 # Their slack may drop by 0.01 ps at most.
 proc recover_under {side margin} {
     set under [dict create]
-    foreach end [find_timing_paths -path_delay $side -slack_max $margin -group_path_count 1000000 \
-        -endpoint_path_count 1] {
-        set name [get_full_name [get_property $end endpoint]]
+    set reach [expr {$side eq "max" ? $margin + $::recover_reserve : $margin}]
+    foreach end [find_timing_paths -path_delay $side -slack_max $reach -group_path_count 1000000 \
+        -endpoint_path_count 4 -unique_paths_to_endpoint] {
+        set name [recover_key $side $end]
         set slack [get_property $end slack]
+        if {$slack >= [recover_floor $side $end $margin]} continue
         if {![dict exists $under $name] || $slack < [dict get $under $name]} {
             dict set under $name $slack
         }
@@ -256,16 +306,17 @@ proc recover_headroom {cell share} {
 proc recover_violations {under_setup under_hold setup_margin hold_margin} {
     set violations {}
     foreach {side margin under} [list max $setup_margin $under_setup min $hold_margin $under_hold] {
-        foreach end [find_timing_paths -path_delay $side -slack_max $margin -group_path_count 1000000 \
+        set reach [expr {$side eq "max" ? $margin + $::recover_reserve : $margin}]
+        foreach end [find_timing_paths -path_delay $side -slack_max $reach -group_path_count 1000000 \
             -endpoint_path_count 4 -unique_paths_to_endpoint] {
-            set name [get_full_name [get_property $end endpoint]]
-            set floor $margin
+            set name [recover_key $side $end]
+            set floor [recover_floor $side $end $margin]
             if {[dict exists $under $name]} {
                 set floor [expr {[dict get $under $name] - 0.01}]
             }
             set missing [expr {$floor - [get_property $end slack]}]
             if {$missing <= 0} continue
-            lappend violations [list $side $missing [[$end path] pins]]
+            lappend violations [list $side $missing [[$end path] pins] $name]
         }
     }
     return $violations
@@ -359,7 +410,7 @@ for {set round 1} {$round <= $recover_rounds} {incr round} {
         set violations [recover_violations $under_setup $under_hold $recover_setup_margin $recover_hold_margin]
         set undo [dict create]
         foreach violation $violations {
-            lassign $violation side missing pins
+            lassign $violation side missing pins name
             set swapped_here {}
             foreach wide {0 1} {
                 foreach cell [recover_path_cells $side $pins $wide] {
@@ -373,7 +424,6 @@ for {set round 1} {$round <= $recover_rounds} {incr round} {
             # tree's load alone, with no swap on or beside its path. Up to recover_drift of such a
             # move is accepted and becomes its new floor. Anything else withdraws the round.
             if {![llength $swapped_here]} {
-                set name [get_full_name [lindex $pins 0]]
                 set under_name [expr {$side eq "max" ? "under_setup" : "under_hold"}]
                 if {[dict exists [set $under_name] $name] && $missing <= $recover_drift} {
                     dict set $under_name $name [expr {[dict get [set $under_name] $name] - $missing}]
@@ -503,6 +553,8 @@ set report [open $::env(REPORTS_DIR)/5_5_vt_recover.txt w]
 puts $report "# Generated by flow/vt_recover.tcl in the ECO stage"
 puts $report [format "setup margin %.1f ps at SS, hold margin %.1f ps at every corner" \
     $recover_setup_margin $recover_hold_margin]
+puts $report [format "setup reserve %.1f ps on paths that start or end at %s" $recover_reserve \
+    [join $recover_reserve_patterns {, }]]
 puts $report [format "delay estimate %.0f%% of a cell's delay at SS" [expr {100 * $recover_delay_share}]]
 puts $report "[llength $candidates] candidate cells (off the clock network, with a slower flavour),\
  [dict size $clock_cells] clock network cells left alone"
@@ -540,6 +592,7 @@ foreach {label key} {
     "hold WNS, FF (ps)" hold_fast
     "hold WNS, SS (ps)" hold_slow
     "hold WNS, TT (ps)" hold_typical
+    "setup WNS on the reserved paths, SS (ps)" reserved_setup
     "setup TNS, all corners (ps)" setup_tns
     "hold TNS, all corners (ps)" hold_tns
     "register clock arrival, SS mean (ps)" clock_mean

@@ -165,6 +165,10 @@ proc hub_group {inst} {
     if {[string match ICG* $cell]} {
         return clock_gate
     }
+    # Spare islands name their cells spare_<island>_<number>_<kind>.
+    if {[string match spare_* [$inst getName]]} {
+        return spare
+    }
     if {[hub_register $cell]} {
         return register
     }

@@ -15,6 +15,7 @@ GROUPS = {
     "register": "registers",
     "hold_buffer": "hold buffers",
     "logic": "combinational logic",
+    "spare": "spare cells",
     "physical": "fillers, taps and decaps",
 }
 VT_CLASSES = [("_SL", "SLVT"), ("_L", "LVT"), ("_R", "RVT")]
