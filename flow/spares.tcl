@@ -144,6 +144,7 @@ set report [open $::env(RESULTS_DIR)/spares.tsv w]
 puts $report "island\tdomain\ttarget_x_um\ttarget_y_um\tinstance\tmaster\tx_um\ty_um"
 set placed 0
 set area 0.0
+set untouchable {}
 foreach island $islands {
     lassign $island name domain target_x target_y
     set clock [hub_port_net $domain]
@@ -186,7 +187,7 @@ foreach island $islands {
             $inst setPlacementStatus FIRM
             dict lappend ::spare(taken) $y [list $x [expr {$x + [$master getWidth]}]]
             if {![string match SDF* $kind]} {
-                $inst setDoNotTouch 1
+                lappend untouchable $inst
             }
             set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
             puts $report [format "%s\t%s\t%.2f\t%.2f\t%s\t%s\t%.3f\t%.3f" $name $domain \
@@ -195,8 +196,13 @@ foreach island $islands {
             incr placed
         }
     }
-    $low setDoNotTouch 1
-    $high setDoNotTouch 1
+    lappend untouchable $low $high
 }
 close $report
+
+# Supplies before dont_touch, since global_connect leaves dont_touch cells alone
+global_connect
+foreach object $untouchable {
+    $object setDoNotTouch 1
+}
 puts [format "Spares: %d cells (%.1f um2) in %d islands" $placed $area [llength $islands]]

@@ -80,6 +80,12 @@ foreach line [lrange $lines 1 end] {
     if {[$inst getPlacementStatus] ni {FIRM LOCKED FIXED}} {
         lappend problems "spare $instance is [$inst getPlacementStatus], not fixed"
     }
+    foreach supply {VDD VSS} {
+        set pin [$inst findITerm $supply]
+        if {$pin eq "NULL" || [$pin getNet] eq "NULL" || [[$pin getNet] getName] ne $supply} {
+            lappend problems "spare $instance has its $supply pin off the $supply net"
+        }
+    }
     set flop [string match SDF* $master_name]
     if {$flop && [$inst isDoNotTouch]} {
         lappend problems "spare flop $instance is dont_touch, which stops the tree builder"
