@@ -209,3 +209,29 @@ The wire check now reads every shape of every wire.
        /nonexistent/FF.spef is missing``, exit 1 in both, and no report is
        written. Route-10's own inputs give the report at SS and at FF, 9,617
        SE pins each
+   * - ``scripts/check_spares.tcl`` (``make check-spares``, in ``make
+       ci-check``)
+     - a copy of the placed block of the release 1.2 development build (44
+       islands, before the supply fix), written by
+       ``scripts/damage_spares.tcl``: one NAND2 input in each of islands
+       c28, c33 and c37 moved from its tie to ``scan_en``, and one spare
+       flop of island c00 made an ``SDFHx2``
+     - ``FAIL spares: spare spare_c00_00_sdfhx1 is SDFHx2_ASAP7_75t_L,
+       placed as SDFHx1_ASAP7_75t_L``; ``FAIL spares: spare
+       spare_c28_02_nand2x1 is not dont_touch`` (and for c33 and c37);
+       ``FAIL spares: 292 registers lie more than 25.0 um from a full island
+       of their domain``, with the worst at 44.8 um, exit 1. The undamaged
+       copy passes with a worst distance of 19.5 um
+   * - ``flow/metal_eco.tcl``, its own checks before routing
+     - on the same placed copy, with the stage cut before its routing part
+       (the checks all come first): a base-layer reference with a wrong
+       SHA-256; a patch asking for an ``FAx1``; a patch of 40 XOR2 gates on
+       one pair of nets; a patch with a ``resize`` line
+     - ``FAIL metal_eco: the start is not the released base: 54021
+       instances against 54021, the same masters, with places, orientations
+       or names that differ``; ``... needs a cell kind that no island holds,
+       which only a base-layer change can add``; ``... new cell x18
+       (XOR2x1_ASAP7_75t_R) needs more spares of its kind than the region
+       within 50 um of 130.5 30.8 holds``; ``... line 1 asks for 'resize',
+       which changes the base layers``, exit 1 in every case. A three-cell
+       patch mapped onto three spares
