@@ -437,7 +437,11 @@ for {set round 1} {$round <= $recover_rounds} {incr round} {
                 # search. It keeps the slack that it has. In the development build of release 1.2
                 # such paths withdrew the whole first round.
                 if {[string match "* reserved" $name] && $missing <= $::recover_reserve} {
-                    dict set $under_name $name [expr {$::recover_setup_margin + $::recover_reserve - $missing}]
+                    if {[dict exists [set $under_name] $name]} {
+                        dict set $under_name $name [expr {[dict get [set $under_name] $name] - $missing}]
+                    } else {
+                        dict set $under_name $name [expr {$::recover_setup_margin + $::recover_reserve - $missing}]
+                    }
                     incr kept_reserved
                     continue
                 }
@@ -523,6 +527,10 @@ for {set round 1} {$round <= $recover_rounds} {incr round} {
     if {$withdrawn} break
 }
 set violations [recover_violations $under_setup $under_hold $recover_setup_margin $recover_hold_margin]
+foreach violation $violations {
+    lassign $violation side missing pins name
+    puts [format "vt_recover: %s %s misses its floor by %.2f ps" $side $name $missing]
+}
 if {[llength $violations]} {
     recover_fail "[llength $violations] paths are left under a margin"
 }
