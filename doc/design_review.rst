@@ -276,3 +276,80 @@ those of design.json.
        against the netlist compares every position.
      - ``scripts/check_scan_chains.py``, seen failing on a list with two
        flops swapped (runs/checks.rst)
+   * - R6-1
+     - low
+     - The plan sets each SRAM clock 40 ps ahead of the registers' mean at
+       SS. In route-13 the sums macro led by 15.1 ps, the map macros by 28.0
+       and 28.4 ps and the window banks by 26.3 to 43.4 ps, and the README
+       named only the sums macro.
+     - Each macro's lead against its target is given in the run record and
+       in the README, and the leads that stay short are listed there as
+       open (route-14: sums macro 4.2, map macros 22.5 and 31.1, banks 35.7
+       to 43.6 ps). The target itself is kept.
+     - ``make clock-report`` in runs/route-14.rst and the README
+   * - R6-2
+     - low
+     - Sign-off's clock-pin slew at TT was 43.5 ps in route-13, above the
+       plan's leaf target of 40 ps at SS, which could not happen if every
+       leaf met it. The pin is ``u_ctrl.entry_job_q[89]``, on the leaf net
+       ``clknet_leaf_52_clk_core_regs``: 30 registers over 20.9 x 12.4 um,
+       driven by the tree builder's BUFx8.
+     - The leaf sizing only takes sizes up to the builder's own choice, so
+       the specification now says that a leaf keeps the smallest size whose
+       slew stays within 40 ps at SS where one up to the builder's size does,
+       and the builder's size otherwise. Leaves of 17 or more registers
+       reach about 54 ps at SS, within sign-off's 60 ps at TT. In route-14
+       the figure is 46.8 ps at ``u_decide.product_middle_q[15]``, again a
+       leaf of 30 registers on the builder's BUFx8.
+     - the clock-pin slew in runs/route-14.rst and the Clocks, resets and
+       modes section of the specification
+   * - R6-3
+     - medium
+     - Spares are needed most where a change is likeliest: the register map,
+       the control unit and the propagate accumulate path. If they sit
+       elsewhere, or have no flop in a domain, the next functional ECO needs
+       a base-layer change.
+     - Six clk_reg islands and three more clk_core islands stand by the
+       register and control units, and every register must lie within 25 um
+       of a full island of its own domain.
+     - ``scripts/check_spares.tcl`` (seen failing, runs/checks.rst) and the
+       dry run's spare flop in each clock domain (runs/eco-1.rst)
+   * - R6-4
+     - high
+     - A spare flop whose clock is tied, that sits outside the chains, or
+       that is dont_touch stops the scan stitch, the chain check or the tree
+       builder, and one behind a unit's clock gate misses the edges of an
+       ungated register that it serves.
+     - Spare flops sit on their domain's ungated clock port net before the
+       tree, in the tree-order chains but never at a chain's end, with SE on
+       ``scan_en``, and are not dont_touch.
+     - ``scripts/check_spares.tcl``, the shift simulation and the chain
+       list check, and the dry run's clones (runs/eco-1.rst)
+   * - R6-5
+     - high
+     - The recovery leaves the paths that a change would tap with 10 ps of
+       setup, and a metal-only change can't win time back by size or
+       threshold voltage.
+     - The recovery keeps a 35 ps reserve on top of its margin on every
+       path that starts or ends in the control unit or in a map's
+       accumulate stage, and a path already under it keeps what it had.
+     - the reserve and the worst slack on those paths in runs/route-14.rst;
+       the worst such path had 11.9 ps before the recovery, so the reserve
+       is not met there (listed as open)
+   * - R6-6
+     - medium
+     - A change synthesized to the full library needs cell kinds that no
+       island holds.
+     - The representative change is mapped to the island's kinds alone
+       (``make spare-sizing``), and the stage matches spares by Liberty
+       function and fails on a kind that no island holds.
+     - the Spare cells section of the specification, runs/checks.rst and
+       runs/eco-1.rst
+   * - R6-7
+     - medium
+     - The frozen check compares with a rebuild of the base, which may not
+       be the base that was handed off.
+     - The stage first compares its start with the release's base-layer
+       reference, written at hand-off, and fails on any difference.
+     - the stage's check, seen failing on a reference that does not match
+       (runs/checks.rst)

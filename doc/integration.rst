@@ -7,7 +7,7 @@ supply, clock, time and test it. The ports and their behaviour are in the
 interface specification, and the floorplan and budgets in the block
 specification. Every figure here comes from run route-13 (commit 709cd28),
 the clean build of release 1.1 that the README reports, unless it names
-another run. Figures on paths through an SRAM, and the
+another run; release 1.2 has only its development build, route-14. Figures on paths through an SRAM, and the
 power and drop figures, rest on the macros' typical-only views and are
 estimates.
 
@@ -294,3 +294,34 @@ since those flops are no crossing for the enable. In route-13 the enable
 reaches the 9,617 enable pins in 134.2 to 532.6 ps at SS and 76.0 to 310.1
 ps at FF from its input buffer, with at least 5,026.2 ps of setup and 53.7
 ps of hold at every corner against either clock (``make scan-en-report``).
+
+Spare cells and metal-only changes
+----------------------------------
+
+From release 1.2 on, the block carries 924 spare cells in 44 islands of 21
+LVT cells each, fixed in place: two scan flops, NAND2, NOR2, AOI21, OAI21,
+AOI22, AO22 (the mux), XOR2, XNOR2, inverters, a buffer, four hold delay
+cells and a tie cell of each value. 38 islands are ``clk_core`` islands on
+an 8 x 5 grid over the floor, with three more by the control unit and one
+between the sums macro and the notch, and six ``clk_reg`` islands stand by
+the register unit. Every register lies within 25 um of a full island of its
+own clock domain (19.5 um at worst in route-14). The spare flops are on
+their domain's ungated clock tree and in the scan chains, so they count in
+the chain list and in the shift patterns. In route-14, the development build
+of release 1.2, the spares are 1.82% of the cells and 1.39% of the cell area,
+and draw 0.100 mW at TT, nearly all of it their flops' clock power, with
+0.007 mW of leakage at SS. Each spare instance is named
+``spare_<island>_<number>_<kind>``, and the placement's table of them is
+``spares.tsv`` in the build's results.
+
+A metal-only change is asked for as a netlist patch against the released
+netlist: each new cell with its kind (and clock domain, for a flop), the nets
+that its inputs join, and the existing inputs that move onto its output. The
+block's ``make metal-eco`` maps it onto the nearest free spares, routes the
+touched nets and checks that the base layers are exactly those that were
+handed off, against ``hubnerite_base_layers.ref`` in the hand-off views. A
+change that needs a cell kind that no island holds, more spares than an area
+holds, or any new, moved or resized cell needs new base layers. The paths of
+the control unit and the accumulate stage were meant to keep 35 ps of setup
+for a tap, but the worst of them has 11.4 ps in route-14, so a tap there may
+not close.

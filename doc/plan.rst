@@ -383,9 +383,12 @@ within 16 um and the builder's dummy loads, and its tree drew a third of the
 standard cells' power. Nets of fewer than about 200 registers (the 16 lanes
 and the weight stage) get no clusters, and the builder drives their leaves of
 about 9 registers with its characterization buffer, a BUFx12f. After the tree
-each leaf buffer takes the smallest size whose slew at its registers stays
-within 40 ps at SS, and each clock gate the smallest size whose output slew
-stays within 35 ps, because the decision unit's ICGx1 gave 77.6 ps in
+each leaf buffer takes the smallest size, up to the size that the builder
+chose, whose slew at its registers stays within 40 ps at SS, and keeps the
+builder's size where none does. Leaves of 17 or more registers on the
+builder's BUFx8 therefore reach about 54 ps at SS, which is within sign-off's
+60 ps at TT (43.5 ps in route-13, at ``u_ctrl.entry_job_q[89]``). Each
+clock gate takes the smallest size whose output slew stays within 35 ps, because the decision unit's ICGx1 gave 77.6 ps in
 route-6 and its registers were the latest of the tree. Registers that the
 builder leaves on a branch net, whose wire runs the length of the leaf
 buffers below it, are moved to the nearest of those buffers, because one
@@ -799,7 +802,15 @@ keeps a reserve of 35 ps on top of its 10 ps setup margin on every path that
 starts or ends in the control unit or in a map's accumulate stage
 (``u_ctrl.*``, ``u_propagate.g_map*``). A path that was already under 45 ps
 before the recovery keeps the slack that it had. The recovery's report gives
-the worst setup slack at SS on those paths.
+the worst setup slack at SS on those paths. In route-14 it was 11.9 ps before
+the recovery and 11.4 ps after, so the reserve is not met on the worst of
+those paths, and the reserve's own cost in power was not measured.
+
+Cost. In route-14 the spares are 924 of 50,668 cells (1.82%) and 111.0 of
+7,998.6 um2 (1.39%). They draw 0.100 mW at TT, nearly all of it the clock
+power of their 88 flops, and 0.007 mW of leakage at SS, and the clock buffers
+draw 0.011 mW more than in route-13. The standard cells draw 19.13 mW, 0.6%
+above release 1.1.
 
 The ECO stage. An ECO keeps the released RTL and scripts as they are, so that
 make rebuilds the release. The change is a netlist patch: each new cell with

@@ -94,6 +94,26 @@ proc eco_island {inst} {
     return $island
 }
 
+# True when a net reaches only scan inputs and scan outputs, through a chain's hold buffers
+proc eco_scan_only {net} {
+    foreach load [$net getITerms] {
+        if {![$load isInputSignal]} continue
+        set inst [$load getInst]
+        if {[[$load getMTerm] getName] eq "SI"} continue
+        if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]] && [eco_island $inst] eq ""} {
+            set output [$inst findITerm Y]
+            if {[$output getNet] ne "NULL" && [eco_scan_only [$output getNet]]} continue
+        }
+        return 0
+    }
+    foreach bterm [$net getBTerms] {
+        if {![string match scan_out* [$bterm getName]]} {
+            return 0
+        }
+    }
+    return 1
+}
+
 proc eco_unused {inst} {
     set island [eco_island $inst]
     set flop [string match SDF* [[$inst getMaster] getName]]
@@ -104,12 +124,9 @@ proc eco_unused {inst} {
             if {$net eq "NULL" || ![string match "spare_${island}_*" [$net getName]]} {
                 return 0
             }
-        } elseif {[$iterm isOutputSignal] && $net ne "NULL" && ![string match TIE* [[$inst getMaster] getName]]} {
-            foreach load [$net getITerms] {
-                if {[$load isInputSignal] && [[$load getMTerm] getName] ne "SI"} {
-                    return 0
-                }
-            }
+        } elseif {[$iterm isOutputSignal] && $net ne "NULL" && ![string match TIE* [[$inst getMaster] getName]]
+            && ![eco_scan_only $net]} {
+            return 0
         }
     }
     return 1
@@ -454,7 +471,7 @@ dict for {name net} $touched {
     }
 }
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_${phase}_congestion.rpt
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_${phase}_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_${phase}_drc.rpt \
     -droute_end_iter 64 -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -142,3 +142,13 @@ route-1 are the flow's own; those of route-2, route-3 and route-5 onwards are si
      - 0
      - 0 router markers; DRC and LVS clean beyond the stock markers
      - 7,899
+   * - `route-14 <route-14.rst>`_
+     - release 1.2 development build: 44 spare islands, slew repair after the
+       global route, sized port-register delay buffers, setup reserve;
+       SIGNOFF PASS with --record, every project check passed
+     - +40.7 (shift), +10.0 (func)
+     - 0
+     - +6.9 ps at FF
+     - 0
+     - 0 router markers; DRC and LVS clean beyond the stock markers
+     - 7,999

@@ -1,16 +1,16 @@
 name,figure,value
 hubnerite,bench_block_ref_cycles,261
 hubnerite,bench_propagate_block_cycles,9
-hubnerite,cell_area_um2,7906.65
+hubnerite,cell_area_um2,7998.63
 hubnerite,core_area_um2,29261.2
 hubnerite,die_area_um2,30800.8
-hubnerite,excepted_endpoints,31019
+hubnerite,excepted_endpoints,31283
 hubnerite,exceptions,17
-hubnerite,hold_slack_ns,0.001787
+hubnerite,hold_slack_ns,0.006912
 hubnerite,max_delays_ns,11
 hubnerite,period_ns,1
-hubnerite,power_mw,54.8449
-hubnerite,setup_slack_ns,0.007827
+hubnerite,power_mw,54.9489
+hubnerite,setup_slack_ns,0.01003
 hubnerite,synth_cells,49321
-hubnerite,timed_endpoints,50039
-hubnerite,wire_length_um,304799
+hubnerite,timed_endpoints,50303
+hubnerite,wire_length_um,308909

@@ -44,6 +44,28 @@ if {[llength $lines] < 2} {
     exit 1
 }
 
+# True when a net reaches only scan inputs and scan outputs, through the hold buffers that the
+# repair puts on a chain
+proc hub_scan_only {net} {
+    foreach load [$net getITerms] {
+        if {![$load isInputSignal]} continue
+        set inst [$load getInst]
+        set pin [[$load getMTerm] getName]
+        if {$pin eq "SI"} continue
+        if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
+            set output [$inst findITerm Y]
+            if {[$output getNet] ne "NULL" && [hub_scan_only [$output getNet]]} continue
+        }
+        return 0
+    }
+    foreach bterm [$net getBTerms] {
+        if {![string match scan_out* [$bterm getName]]} {
+            return 0
+        }
+    }
+    return 1
+}
+
 # Cells of each island
 # A cell is unused while every input but a flop's clock, scan enable and scan input sits on its
 # island's tie nets, and no output drives anything but a scan input.
@@ -106,15 +128,9 @@ foreach line [lrange $lines 1 end] {
             if {$net eq "NULL" || ![string match "spare_${island}_*" [$net getName]]} {
                 set used 1
             }
-        } elseif {[$iterm isOutputSignal] && $net ne "NULL" && ![string match TIE* $master_name]} {
-            foreach load [$net getITerms] {
-                if {[$load isInputSignal] && [[$load getMTerm] getName] ne "SI"} {
-                    set used 1
-                }
-            }
-            if {[llength [$net getBTerms]]} {
-                set used 1
-            }
+        } elseif {[$iterm isOutputSignal] && $net ne "NULL" && ![string match TIE* $master_name]
+            && ![hub_scan_only $net]} {
+            set used 1
         }
     }
     if {$flop} {

@@ -11,9 +11,71 @@ Release 1.1 is signed off. Its clean build, run route-13 (commit 709cd28),
 ended `SIGNOFF PASS hubnerite: 29 passed`, with every check of the
 project's own passing on the same database, and `signoff run --release` on
 that database, run once, ended `SIGNOFF PASS` as well (runs/route-13.rst).
-Release 1.0, run route-6, stays signed off.
+Release 1.0, run route-6, stays signed off. Release 1.2, which adds spare
+cells and a metal-only ECO stage, has its development build (route-14,
+SIGNOFF PASS) but no clean build yet, so it is not released.
 
 ![routed layout, run route-13](runs/route-13.png)
+
+## Release 1.2 (in development)
+
+Release 1.2 puts 924 spare cells into the base layers, in 44 islands of 21
+LVT cells (doc/plan.rst, Spare cells and metal-only ECOs), and adds a flow
+stage that makes a functional fix in the metal layers alone. The function,
+RTL, clocks, outline, pins and budgets are release 1.1's. Its development
+build, route-14 (runs/route-14.rst), ended `SIGNOFF PASS hubnerite: 27
+passed` in a run with `--record`, so runs/signoff.csv now holds route-14's
+figures, and every project check passed on the same database. The clean
+build from a fresh clone, its `--release` run, `make handoff` on it and the
+dry run of the ECO stage on the released database have not been run; they
+are open in signoff/pending.
+
+| figure | release 1.1 (route-13) | release 1.2 development build (route-14) |
+|---|---|---|
+| cells, placed and routed | 49,836 | 50,668 (spares 924, 1.82%) |
+| cell area | 7,899.4 um2 | 7,998.6 um2 (spares 111.0, 1.39%) |
+| standard-cell power at TT, workload | 19.02 mW | 19.13 mW (+0.6%; spares 0.100) |
+| standard-cell leakage at SS | 0.231 mW | 0.265 mW (spares 0.007) |
+| clock buffers, registers, logic, hold buffers | 4.62, 9.49, 4.86, 0.01 mW | 4.63, 9.49, 4.86, 0.00 mW |
+| hold buffers: map write, sums macro, register D, scan, logic, shared | 14, 36, 208, 49, 318, 6 (631) | 14, 62, 144, 50, 281, 2 (553) |
+| worst register distance to a full island, `clk_core` / `clk_reg` | - | 19.5 / 15.8 um (limit 25) |
+| func setup SS, hold FF | +10.1, +7.7 ps | +10.0, +6.9 ps |
+| shift setup SS | +6.2 ps | +40.7 ps |
+| `clk_core` skew at SS / FF | 62.8 / 51.7 ps | 65.7 / 36.0 ps |
+| clock-pin slew at TT | 43.5 ps | 46.8 ps |
+| SRAM clock leads at SS: sums, maps, banks (target 40 ps) | 15.1; 28.0, 28.4; 26.3 to 43.4 ps | 4.2; 22.5, 31.1; 35.7 to 43.6 ps |
+| worst setup at SS on the reserved paths (reserve 35 ps over the 10 ps margin) | - | 11.4 ps |
+
+Targets of release 1.2 against release 1.1, from route-14:
+
+- spares as the plan states, with every register within 25 um of a full
+  island of its domain: met (19.5 and 15.8 um)
+- spare cells at most 2% of the cells and of the cell area: 1.82% and 1.39%
+  (met)
+- standard-cell power at most 19.40 mW: 19.13 mW (met)
+- every check of release 1.1 still passing with SIGNOFF PASS: met on the
+  development build; the clean build has not been run
+- hold buffer groups within release 1.1's counts: map write (14), register
+  data (144) and logic (281) are met; sums macro inputs (62 against 36) and
+  scan inputs (50 against 49) are missed
+- the setup reserve on the control unit's and accumulate stage's paths: the
+  worst such path is at 11.4 ps, so the reserve is missed there, and its
+  cost in power was not measured
+
+The ECO stage is `make metal-eco ECO=NAME ECO_CHANGE=FILE`. It copies the
+released build's final database into a flow variant of its own, checks it
+against the release's base-layer reference (`ECO_REFERENCE`, written at
+hand-off as build/flow/handoff/hubnerite_base_layers.ref), maps the netlist
+patch onto free spares, routes the touched nets, repairs hold with spare
+delay cells, and fails on any base-layer change. `make eco-dryrun` runs the
+dry run of runs/eco-1/ by name: its patch, then the sign-off of its own
+configuration (which keeps the base layers, pins, outline and ports of the
+released database), the shift simulation and the chain check.
+`make spare-sizing` maps the representative change to the island's kinds.
+
+Release 1.1 is rebuilt by checking out commit 709cd28 and running
+`make signoff HUB_RUN=route-13` with an empty build folder; release 1.0 the
+same way from commit edbe36e.
 
 ## Release 1.1
 
@@ -156,8 +218,8 @@ The RTL is frozen (doc/plan.rst, RTL freeze), with the outline fixed at
 221.94 x 138.78 um. Closed: the specification and review table, the
 reference model and its cases, the full RTL, the testbench with coverage
 and mutants, constraints for both modes, the flow from synthesis to GDS,
-the hand-off views with their checks, and release 1.0's sign-off. Release
-1.1's open items stand in signoff/pending.
+the hand-off views with their checks, and release 1.0's sign-off. The open
+items of releases 1.1 and 1.2 stand in signoff/pending.
 
 Route-3's two open items are closed at their causes (runs/route-5.rst). The
 clock slew at one register came from the tree builder leaving registers on
@@ -213,6 +275,9 @@ platform, Yosys, Verilator, Icarus Verilog, KLayout and Python 3.
 | `make power-table`, `make clock-report`, `make scan-en-report` | the power of the final block by group and threshold voltage with the clock gates' open fractions, the clock tree at SS and FF, and `scan_en`'s insertion and slack in the shift mode at SS and FF, from the last sign-off run |
 | `make ci-check`, `make check-slices`, `make check-targets` | floorplan, scan and pin checks; slice registers within 1 um; SLVT share and clock trees |
 | `make four-state`, `make scan-shift` | four-state Icarus simulation after reset, and a shift through every scan chain, on the final netlist |
+| `make check-spares` | every spare against its placement table, and each register's distance to a full island of its domain (also in `make ci-check`) |
+| `make metal-eco ECO=NAME ECO_CHANGE=FILE`, `make eco-dryrun` | a metal-only ECO on the released database with spare cells, and the dry run of runs/eco-1/ with its sign-off |
+| `make spare-sizing` | the representative change mapped to the spare islands' cell kinds |
 
 ## Documents
 
