@@ -21,6 +21,9 @@ follows a chain's hold buffers, and passes with every island full.
 
 No clean build of release 1.2 was run. It is the next step.
 
+.. image:: route-14.png
+   :alt: routed layout of route-14
+
 What the development builds found
 ---------------------------------
 

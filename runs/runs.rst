@@ -152,3 +152,14 @@ route-1 are the flow's own; those of route-2, route-3 and route-5 onwards are si
      - 0
      - 0 router markers; DRC and LVS clean beyond the stock markers
      - 7,999
+   * - `eco-1 <eco-1.rst>`_
+     - dry run of the metal-only ECO stage on route-14: start check, mapping
+       and global route passed; detailed router unfinished (229 violations
+       after its second pass)
+     - not timed
+     - -
+     - not timed
+     - 0
+     - not checked
+     - 7,999
+

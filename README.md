@@ -26,9 +26,10 @@ RTL, clocks, outline, pins and budgets are release 1.1's. Its development
 build, route-14 (runs/route-14.rst), ended `SIGNOFF PASS hubnerite: 27
 passed` in a run with `--record`, so runs/signoff.csv now holds route-14's
 figures, and every project check passed on the same database. The clean
-build from a fresh clone, its `--release` run, `make handoff` on it and the
-dry run of the ECO stage on the released database have not been run; they
-are open in signoff/pending.
+build from a fresh clone, its `--release` run and `make handoff` on it have
+not been run, and the dry run of the ECO stage on route-14's database stopped
+in the detailed router, unfinished (runs/eco-1.rst). They are open in
+signoff/pending.
 
 | figure | release 1.1 (route-13) | release 1.2 development build (route-14) |
 |---|---|---|
