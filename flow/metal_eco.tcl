@@ -86,6 +86,35 @@ if {$phase eq "change"} {
     puts $report "start: the released base ($start_count instances, sha256 $start_sha)"
 }
 
+# The fill cells come out for the router, which never saw them in the flow, and go back
+# afterwards as they were: each with its name, master, place, orientation and status. Placing
+# fill again by filler_placement gave the same sites the RVT flavour where the release has LVT.
+# The global router follows the edits from here on, so that it routes each net whose pins change
+# again.
+set fill_before [dict create]
+foreach inst [$block getInsts] {
+    dict set fill_before [$inst getName] 1
+}
+remove_fillers
+foreach inst [$block getInsts] {
+    dict unset fill_before [$inst getName]
+}
+set fill_count [dict size $fill_before]
+set start_input [open $start_list r]
+set fills {}
+foreach line [split [read $start_input] "\n"] {
+    set fields [split $line "\t"]
+    if {[llength $fields] == 6 && [dict exists $fill_before [lindex $fields 0]]} {
+        lappend fills $fields
+    }
+}
+close $start_input
+if {[llength $fills] != $fill_count} {
+    eco_fail "$fill_count fill cells came out, but the base-layer list holds [llength $fills] of them"
+}
+source $::env(HUB_FLOW_DIR)/global_route.tcl
+global_route -start_incremental
+
 # Spares
 proc eco_island {inst} {
     if {![regexp {^spare_([a-z][0-9]+)_[0-9]+_} [$inst getName] -> island]} {
@@ -460,21 +489,89 @@ if {$phase eq "change"} {
 }
 
 # Routing
-# The fill cells come out for the router, which never saw them in the flow, and go back in the
-# same sites afterwards. Only the touched nets lose their wires.
-remove_fillers
-source $::env(HUB_FLOW_DIR)/global_route.tcl
-global_route -start_incremental
+# Only the touched nets lose their wires; the global router routes them again.
 dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
 }
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_${phase}_congestion.rpt
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_${phase}_drc.rpt \
-    -droute_end_iter 64 -verbose 1
-filler_placement $::env(FILL_CELLS)
+# On a routed block the router can stop with DRT-1231 at a pin of a net that the change did not
+# touch, whose kept wires leave the pin without an access point. That net then loses its wires
+# too and the route runs again, at most four times; any other stop fails the stage.
+for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_${phase}_drc.rpt \
+        -droute_end_iter 64 -verbose 1} message]
+    set text [utl::teeStringEnd]
+    if {!$failed} break
+    if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin_text]} {
+        eco_fail "detailed_route stopped: $message"
+    }
+    if {$attempt >= 4} {
+        eco_fail "detailed_route stopped with DRT-1231 in $attempt attempts, the last at $pin_text"
+    }
+    set iterm [eco_pin $pin_text]
+    if {$iterm eq "NULL"} {
+        set iterm [eco_pin [string map {\\ ""} $pin_text]]
+    }
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        eco_fail "detailed_route stopped with DRT-1231 at $pin_text, a pin that names no net here"
+    }
+    set net [$iterm getNet]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    eco_touch $net
+    puts $report "detailed route, attempt $attempt: DRT-1231 at $pin_text, so net [$net getName] loses its wires too"
+    puts "metal_eco: attempt $attempt stopped with DRT-1231 at $pin_text; net [$net getName] loses its wires"
+}
+puts $report "detailed route: [expr {$attempt}] attempt(s)"
+
+# Markers that the router leaves
+# On a reloaded routed block the router keeps the wires of every untouched net and marks spacing
+# that it can't mend there. A marker on a touched net or on a used spare fails the stage; the
+# others are counted and left to sign-off's DRC on the GDS, which judges the kit's rules.
+source $::env(HUB_FLOW_DIR)/eco_markers.tcl
+set spare_names {}
+foreach entry $mapped {
+    lappend spare_names [[lindex $entry 2] getName]
+}
+if {[catch {eco_markers $::env(REPORTS_DIR)/eco_${phase}_drc.rpt [dict keys $touched] $spare_names} markers]} {
+    eco_fail $markers
+}
+lassign $markers own_markers other_markers other_nets
+if {[llength $own_markers]} {
+    eco_fail "the router left [llength $own_markers] markers on the change's nets or spares: [lrange $own_markers 0 4]"
+}
+set ndr_markers 0
+foreach marker $other_markers {
+    foreach name [lindex $marker 1] {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getNonDefaultRule] ne "NULL"} {
+            incr ndr_markers
+            break
+        }
+    }
+}
+puts $report "router markers: [llength $own_markers] on the change's nets and spares,\
+ [llength $other_markers] on [llength $other_nets] untouched nets ($ndr_markers of them on a net with a\
+ non-default rule), left to sign-off's DRC"
+
+# Fill back as it was
+foreach fields $fills {
+    lassign $fields name master_name x y orient status
+    set master [$db findMaster $master_name]
+    if {$master eq "NULL"} {
+        eco_fail "fill master $master_name is missing"
+    }
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus $status
+}
 global_connect
+puts $report "fill: $fill_count cells back as they were"
 
 # Base layers after the change
 set end_list $::env(RESULTS_DIR)/eco_${phase}_end_base.tsv
