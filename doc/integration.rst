@@ -7,7 +7,9 @@ supply, clock, time and test it. The ports and their behaviour are in the
 interface specification, and the floorplan and budgets in the block
 specification. Every figure here comes from run route-13 (commit 709cd28),
 the clean build of release 1.1 that the README reports, unless it names
-another run; release 1.2 has only its development build, route-14. Figures on paths through an SRAM, and the
+another run. Release 1.2's clean build is route-15, which repeated its
+development build route-14 exactly (the same netlist and base layers), so the
+two give the same figures. Figures on paths through an SRAM, and the
 power and drop figures, rest on the macros' typical-only views and are
 estimates.
 
@@ -305,10 +307,10 @@ cells and a tie cell of each value. 38 islands are ``clk_core`` islands on
 an 8 x 5 grid over the floor, with three more by the control unit and one
 between the sums macro and the notch, and six ``clk_reg`` islands stand by
 the register unit. Every register lies within 25 um of a full island of its
-own clock domain (19.5 um at worst in route-14). The spare flops are on
+own clock domain (19.5 um at worst in route-15). The spare flops are on
 their domain's ungated clock tree and in the scan chains, so they count in
-the chain list and in the shift patterns. In route-14, the development build
-of release 1.2, the spares are 1.82% of the cells and 1.39% of the cell area,
+the chain list and in the shift patterns. In route-15, the clean build of
+release 1.2, the spares are 1.82% of the cells and 1.39% of the cell area,
 and draw 0.100 mW at TT, nearly all of it their flops' clock power, with
 0.007 mW of leakage at SS. Each spare instance is named
 ``spare_<island>_<number>_<kind>``, and the placement's table of them is
@@ -319,9 +321,15 @@ netlist: each new cell with its kind (and clock domain, for a flop), the nets
 that its inputs join, and the existing inputs that move onto its output. The
 block's ``make metal-eco`` maps it onto the nearest free spares, routes the
 touched nets and checks that the base layers are exactly those that were
-handed off, against ``hubnerite_base_layers.ref`` in the hand-off views. A
+handed off, against ``hubnerite_base_layers.ref`` in the hand-off views
+(release 1.2's copy is runs/release-1.2-base.ref in the repository). The
+integrator sends the patch, with the failing case that it mends; the change
+comes back as a new GDS and netlist with the same outline, pins and base
+layers, and with the sign-off run of its own configuration. The stage does
+not write timing views of its own; they are written from its database as for
+a release. A
 change that needs a cell kind that no island holds, more spares than an area
 holds, or any new, moved or resized cell needs new base layers. The paths of
 the control unit and the accumulate stage were meant to keep 35 ps of setup
-for a tap, but the worst of them has 11.4 ps in route-14, so a tap there may
+for a tap, but the worst of them has 11.4 ps in route-15, so a tap there may
 not close.

@@ -802,8 +802,8 @@ keeps a reserve of 35 ps on top of its 10 ps setup margin on every path that
 starts or ends in the control unit or in a map's accumulate stage
 (``u_ctrl.*``, ``u_propagate.g_map*``). A path that was already under 45 ps
 before the recovery keeps the slack that it had. The recovery's report gives
-the worst setup slack at SS on those paths. In route-14 it was 11.9 ps before
-the recovery and 11.4 ps after, so the reserve is not met on the worst of
+the worst setup slack at SS on those paths. In route-14 and route-15 it was
+11.9 ps before the recovery and 11.4 ps after, so the reserve is not met on the worst of
 those paths, and the reserve's own cost in power was not measured.
 
 Cost. In route-14 the spares are 924 of 50,668 cells (1.82%) and 111.0 of
@@ -823,9 +823,15 @@ fails on any difference. It maps each new cell onto the nearest free spare
 with the same Liberty function, and for a flop the same clock domain, within
 50 um of the pins that it joins, releases the spare's inputs from their tie
 and rewires them. It removes the fill cells, routes the touched nets again
-by an incremental global route and the detailed router, puts the fill back
-in the same sites, and then fails unless the base-layer list is exactly as
-it was. Extraction and timing follow. A hold miss takes the nearest spare
+by an incremental global route, which follows the edits from before the
+first one, and the detailed router, puts each fill cell back as it was (name,
+master, place, orientation and status), and then fails unless the
+base-layer list is exactly as it was. The detailed router keeps the wires
+of every untouched net. Where it stops with DRT-1231 at a pin of an
+untouched net, that net loses its wires too and the route runs again, up to
+four times. A marker that the router leaves on a touched net or a used spare
+fails the stage; markers elsewhere are counted in the stage's report and
+left to sign-off's DRC on the GDS, which judges the kit's rules. Extraction and timing follow. A hold miss takes the nearest spare
 hold delay cell, and a setup miss fails, since spares and wires can't win it
 back. A change that needs a cell kind that no island holds, more spares of a
 kind than its region holds, or a resize, a new cell or a move, fails. Each

@@ -152,6 +152,17 @@ route-1 are the flow's own; those of route-2, route-3 and route-5 onwards are si
      - 0
      - 0 router markers; DRC and LVS clean beyond the stock markers
      - 7,999
+   * - `route-15 <route-15.rst>`_
+     - release 1.2: clean build of commit 1c6814a, the same netlist and base
+       layers as route-14; GDS, hand-off views, full sign-off (SIGNOFF PASS,
+       record check included, and PASS with --release), every project check
+       passed
+     - +40.7 (shift), +10.0 (func)
+     - 0
+     - +6.9 ps at FF
+     - 0
+     - 0 router markers; DRC and LVS clean beyond the stock markers
+     - 7,999
    * - `eco-1 <eco-1.rst>`_
      - dry run of the metal-only ECO stage on route-14: start check, mapping
        and global route passed; detailed router unfinished (229 violations

@@ -7,31 +7,30 @@ newest frame to the oldest to propagate costs, and issues a decision record
 for each frame. It is built as one flat ASAP7 hard macro for 1.0 GHz, with
 16 search lanes, about 50,000 standard cells and seven SRAM macros.
 
-Release 1.1 is signed off. Its clean build, run route-13 (commit 709cd28),
+Release 1.2 is signed off. Its clean build, run route-15 (commit 1c6814a),
 ended `SIGNOFF PASS hubnerite: 29 passed`, with every check of the
 project's own passing on the same database, and `signoff run --release` on
-that database, run once, ended `SIGNOFF PASS` as well (runs/route-13.rst).
-Release 1.0, run route-6, stays signed off. Release 1.2, which adds spare
-cells and a metal-only ECO stage, has its development build (route-14,
-SIGNOFF PASS) but no clean build yet, so it is not released.
+that database, run once, ended `SIGNOFF PASS` as well (runs/route-15.rst).
+Release 1.2 adds spare cells and a metal-only ECO stage to release 1.1.
+Releases 1.1 (route-13) and 1.0 (route-6) stay signed off. Release 1.2
+misses some of its own targets (listed below and in signoff/pending).
 
-![routed layout, run route-13](runs/route-13.png)
+![routed layout, run route-15](runs/route-15.png)
 
-## Release 1.2 (in development)
+## Release 1.2
 
 Release 1.2 puts 924 spare cells into the base layers, in 44 islands of 21
 LVT cells (doc/plan.rst, Spare cells and metal-only ECOs), and adds a flow
 stage that makes a functional fix in the metal layers alone. The function,
 RTL, clocks, outline, pins and budgets are release 1.1's. Its development
-build, route-14 (runs/route-14.rst), ended `SIGNOFF PASS hubnerite: 27
-passed` in a run with `--record`, so runs/signoff.csv now holds route-14's
-figures, and every project check passed on the same database. The clean
-build from a fresh clone, its `--release` run and `make handoff` on it have
-not been run, and the dry run of the ECO stage on route-14's database stopped
-in the detailed router, unfinished (runs/eco-1.rst). They are open in
-signoff/pending.
+build, route-14 (runs/route-14.rst), ran the sign-off command with
+`--record`, so runs/signoff.csv holds its figures; the clean build route-15,
+from a fresh clone of commit 1c6814a with an empty build folder, repeated
+it exactly (the same final netlist and the same base-layer list) and passed
+the record check. `make handoff` on route-15 wrote the views, which carry
+the spares, and the base-layer reference runs/release-1.2-base.ref.
 
-| figure | release 1.1 (route-13) | release 1.2 development build (route-14) |
+| figure | release 1.1 (route-13) | release 1.2 (route-15) |
 |---|---|---|
 | cells, placed and routed | 49,836 | 50,668 (spares 924, 1.82%) |
 | cell area | 7,899.4 um2 | 7,998.6 um2 (spares 111.0, 1.39%) |
@@ -44,36 +43,47 @@ signoff/pending.
 | shift setup SS | +6.2 ps | +40.7 ps |
 | `clk_core` skew at SS / FF | 62.8 / 51.7 ps | 65.7 / 36.0 ps |
 | clock-pin slew at TT | 43.5 ps | 46.8 ps |
-| SRAM clock leads at SS: sums, maps, banks (target 40 ps) | 15.1; 28.0, 28.4; 26.3 to 43.4 ps | 4.2; 22.5, 31.1; 35.7 to 43.6 ps |
+| SRAM clock leads at SS: sums, maps, banks (target 40 ps) | 15.1; 28.0, 28.4; 26.3 to 43.4 ps | 4.2; 22.5, 31.1; 38.6, 35.7, 43.6, 41.3 ps |
 | worst setup at SS on the reserved paths (reserve 35 ps over the 10 ps margin) | - | 11.4 ps |
 
-Targets of release 1.2 against release 1.1, from route-14:
+Every figure in the route-15 column comes from route-15's sign-off run,
+`make power-table`, `make clock-report`, `make check-spares`,
+`scripts/hold_buffers.tcl` or the recovery's report on its database.
+
+Targets of release 1.2 against release 1.1, from route-15:
 
 - spares as the plan states, with every register within 25 um of a full
   island of its domain: met (19.5 and 15.8 um)
 - spare cells at most 2% of the cells and of the cell area: 1.82% and 1.39%
   (met)
 - standard-cell power at most 19.40 mW: 19.13 mW (met)
-- every check of release 1.1 still passing with SIGNOFF PASS: met on the
-  development build; the clean build has not been run
+- every check of release 1.1 still passing with SIGNOFF PASS: met
 - hold buffer groups within release 1.1's counts: map write (14), register
   data (144) and logic (281) are met; sums macro inputs (62 against 36) and
   scan inputs (50 against 49) are missed
 - the setup reserve on the control unit's and accumulate stage's paths: the
   worst such path is at 11.4 ps, so the reserve is missed there, and its
   cost in power was not measured
+- SRAM clock leads of 40 ps at SS: missed on the sums macro, both map
+  macros and two window banks
+- the dry run of the ECO stage: not yet finished (runs/eco-1.rst)
+
+Each miss above was reached by one build (route-14, repeated by route-15);
+no second attempt aimed at it has been made.
 
 The ECO stage is `make metal-eco ECO=NAME ECO_CHANGE=FILE`. It copies the
 released build's final database into a flow variant of its own, checks it
-against the release's base-layer reference (`ECO_REFERENCE`, written at
-hand-off as build/flow/handoff/hubnerite_base_layers.ref), maps the netlist
-patch onto free spares, routes the touched nets, repairs hold with spare
+against the release's base-layer reference (`ECO_REFERENCE`, by default
+runs/release-1.2-base.ref), maps the netlist patch onto free spares, routes
+the touched nets, puts the fill back as it was, repairs hold with spare
 delay cells, and fails on any base-layer change. `make eco-dryrun` runs the
 dry run of runs/eco-1/ by name: its patch, then the sign-off of its own
 configuration (which keeps the base layers, pins, outline and ports of the
 released database), the shift simulation and the chain check.
 `make spare-sizing` maps the representative change to the island's kinds.
 
+Release 1.2 is rebuilt by checking out commit 1c6814a and running
+`make signoff HUB_RUN=route-15` with an empty build folder.
 Release 1.1 is rebuilt by checking out commit 709cd28 and running
 `make signoff HUB_RUN=route-13` with an empty build folder; release 1.0 the
 same way from commit edbe36e.
@@ -228,17 +238,19 @@ branch nets, which the tree stage now moves to leaf buffers. The rtl check's
 unmatched registers came from synthesis renaming the synchronizers'
 stages, which it now keeps by name.
 
-Release 1.1 leaves the items listed above open. Known weaknesses besides,
-none of which fails a check:
+Releases 1.1 and 1.2 leave the items listed above open. Known weaknesses
+besides, none of which fails a check:
 
-- The leaner tree's skew (62.8 ps at SS) and clock-pin slew (43.5 ps at TT)
+- The leaner tree's skew (65.7 ps at SS) and clock-pin slew (46.8 ps at TT)
   are nearer their bounds (80 ps, 60 ps) than release 1.0's, and the port
-  registers now lie within 39.3 ps of the mean, of 50 ps (route-13).
+  registers lie within 22.0 ps of the mean, of 50 ps (route-15; route-13:
+  62.8, 43.5 and 39.3 ps).
 - The chain ends lie where the cuts of the tree order fall, so the scan port
   wires grew from 3.6 to 5.1 mm and the re-stitch repairs them with an
   internal resizer command (`rsz::repair_net_cmd`).
-- The sums macro's clock leads the registers by 15.1 ps at SS against the
-  40 ps target (route-13), because its chain hangs below its unit's gate.
+- The sums macro's clock leads the registers by 4.2 ps at SS against the
+  40 ps target (route-15; route-13: 15.1), because its chain hangs below its
+  unit's gate.
 - The threshold-voltage recovery measures power with the last sign-off
   run's activity, which is missing in a clean build, and a round that meets
   one path it can't explain is withdrawn whole.
