@@ -63,6 +63,11 @@ eco-dryrun:
 		$(FLOW_WORK)/reports/asap7/hubnerite/$(ECO_DRYRUN)/scan_chains.txt || status=1; \
 	if [ $$status != 0 ]; then echo "eco-dryrun: FAILED"; exit 1; fi; echo "eco-dryrun: passed"
 
+# Test of the stage's split of the router's markers (flow/eco_markers.tcl), on copied markers
+.PHONY: eco-markers-test
+eco-markers-test:
+	tclsh tests/eco_markers/test.tcl
+
 # Spare-cell sizing: the representative change mapped to the island kinds (not merged)
 .PHONY: spare-sizing
 spare-sizing:

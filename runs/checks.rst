@@ -235,3 +235,24 @@ The wire check now reads every shape of every wire.
        within 50 um of 130.5 30.8 holds``; ``... line 1 asks for 'resize',
        which changes the base layers``, exit 1 in every case. A three-cell
        patch mapped onto three spares
+   * - ``flow/metal_eco.tcl``, its end compare of the base layers
+     - the eco-1 patch on route-14's final database, with the stage as it
+       stood before the fill was put back by name: the fill cells were
+       placed again by ``filler_placement`` with the platform's list
+     - ``FAIL metal_eco: the base layers changed (126913 instances before,
+       126913 after): 12,36c12,36 < FILLER_0_1871 DECAPx10_ASAP7_75t_L ...
+       > FILLER_0_1871 DECAPx10_ASAP7_75t_R``, exit 1: the same sites took
+       the RVT flavour of 16,748 fill cells where the release has LVT. The
+       stage now puts each fill cell back as it was, and the compare passes
+       (runs/eco-1.rst)
+   * - ``flow/eco_markers.tcl`` (``make eco-markers-test``,
+       tests/eco_markers/test.tcl)
+     - four markers copied from the dry run's router report, split with a
+       marker's net or cell named as the change's; a missing report; a
+       report with a line that the router never writes; and a copy of
+       ``eco_markers.tcl`` whose instance match was cut out
+     - the touched net's and the used cell's markers come out as the
+       change's own, which fails the stage; the missing and the unparsed
+       report are errors (``eco_markers: line 4 of ... does not parse``);
+       the cut copy gives ``FAIL eco_markers: a used cell's marker is the
+       change's own (1 of 4)`` and ``eco_markers test: 1 failed``, exit 1
