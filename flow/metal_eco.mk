@@ -30,10 +30,19 @@ metal-eco:
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
 	cp $(ECO_BASE)/6_final.odb $(ECO_RESULTS)/eco_start.odb
 	cp $(ECO_BASE)/6_final.sdc $(ECO_RESULTS)/eco_start.sdc
+	cp $(ECO_BASE)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
 	cp $(ECO_BASE)/scan_chains.tsv $(ECO_BASE)/spares.tsv $(ECO_BASE)/slices.tsv $(ECO_RESULTS)/
 	cp $(ECO_SYNTH) $(ECO_RESULTS)/1_2_yosys.v
 	$(ECO_ORFS) run RUN_SCRIPT=flow/metal_eco.tcl HUB_ECO_PHASE=change HUB_ECO_CHANGE=$(abspath $(ECO_CHANGE)) \
 		HUB_ECO_REFERENCE=$(abspath $(ECO_REFERENCE)) $(ECO_FILES) RUN_LOG_NAME_STEM=eco_1_change
+	$(MAKE) --no-print-directory metal-eco-finish ECO=$(ECO)
+
+# The stage after the change phase: report, timing, hold repair with spare delay cells, GDS and
+# the spare check. It restarts an ECO whose change phase has run.
+.PHONY: metal-eco-finish
+metal-eco-finish:
+	@if [ -z "$(ECO)" ] || [ ! -f $(ECO_RESULTS)/6_1_fill.odb ]; then \
+		echo "metal-eco-finish: FAILED: no change phase result for ECO=$(ECO)"; exit 1; fi
 	$(ECO_ORFS) do-6_final.sdc do-6_report
 	$(ECO_ORFS) run RUN_SCRIPT=flow/metal_eco_timing.tcl $(ECO_FILES) RUN_LOG_NAME_STEM=eco_2_timing
 	@if [ -s $(ECO_RESULTS)/eco_hold.txt ] && grep -q . $(ECO_RESULTS)/eco_hold.txt; then \
@@ -55,6 +64,11 @@ ECO_DRYRUN_RESULTS := $(FLOW_WORK)/results/asap7/hubnerite/$(ECO_DRYRUN)
 .PHONY: eco-dryrun
 eco-dryrun:
 	$(MAKE) --no-print-directory metal-eco ECO=$(ECO_DRYRUN) ECO_CHANGE=runs/$(ECO_DRYRUN)/change.eco
+	$(MAKE) --no-print-directory eco-dryrun-checks
+
+# The dry run's sign-off, shift simulation and chain check on the stage's result
+.PHONY: eco-dryrun-checks
+eco-dryrun-checks:
 	@status=0; \
 	signoff run runs/$(ECO_DRYRUN)/hubnerite-$(ECO_DRYRUN).toml -D results=$(ECO_DRYRUN_RESULTS) || status=1; \
 	scripts/scan_shift.sh $(ECO_DRYRUN_RESULTS)/6_final.odb $(ECO_DRYRUN_RESULTS)/scan_chains.tsv \
