@@ -14,3 +14,18 @@ hubnerite,setup_slack_ns,0.01003
 hubnerite,synth_cells,49321
 hubnerite,timed_endpoints,50303
 hubnerite,wire_length_um,308909
+hubnerite-eco-1,bench_block_ref_cycles,261
+hubnerite-eco-1,bench_propagate_block_cycles,9
+hubnerite-eco-1,cell_area_um2,7998.63
+hubnerite-eco-1,core_area_um2,29261.2
+hubnerite-eco-1,die_area_um2,30800.8
+hubnerite-eco-1,excepted_endpoints,31291
+hubnerite-eco-1,exceptions,17
+hubnerite-eco-1,hold_slack_ns,0.005661
+hubnerite-eco-1,max_delays_ns,11
+hubnerite-eco-1,period_ns,1
+hubnerite-eco-1,power_mw,54.9504
+hubnerite-eco-1,setup_slack_ns,0.010439
+hubnerite-eco-1,synth_cells,49321
+hubnerite-eco-1,timed_endpoints,50307
+hubnerite-eco-1,wire_length_um,308969
