@@ -164,13 +164,17 @@ route-1 are the flow's own; those of route-2, route-3 and route-5 onwards are si
      - 0 router markers; DRC and LVS clean beyond the stock markers
      - 7,999
    * - `eco-1 <eco-1.rst>`_
-     - dry run of the metal-only ECO stage on route-14: start check, mapping
-       and global route passed; detailed router unfinished (229 violations
-       after its second pass)
-     - not timed
-     - -
-     - not timed
+     - dry run of the metal-only ECO stage on route-15: two register clones
+       and a gate copy on three spares, 14 nets rerouted by the stage (137
+       with different wires by sign-off's count), base layers unchanged;
+       SIGNOFF PASS with [frozen] passing, shift simulation and chain check
+       passed
+     - +41.3 (shift), +10.4 (func)
      - 0
-     - not checked
+     - +5.7 ps at FF
+     - 0
+     - 228 router markers on untouched clock nets with the tree's
+       non-default rule, none on the change; DRC and LVS clean beyond the
+       stock markers
      - 7,999
 

@@ -66,7 +66,13 @@ Targets of release 1.2 against release 1.1, from route-15:
   cost in power was not measured
 - SRAM clock leads of 40 ps at SS: missed on the sums macro, both map
   macros and two window banks
-- the dry run of the ECO stage: not yet finished (runs/eco-1.rst)
+- the dry run of the ECO stage (runs/eco-1.rst): met. On route-15's
+  database, two register clones (one in each clock domain) and a gate copy
+  went onto three spares; sign-off ended `SIGNOFF PASS hubnerite-eco-1: 28
+  passed` with `[frozen]` passing (base layers, pins, outline and ports
+  unchanged), and the shift simulation and the chain list check passed.
+  Setup at SS went from +10.0 to +10.4 ps and hold at FF from +6.9 to
+  +5.7 ps
 
 Each miss above was reached by one build (route-14, repeated by route-15);
 no second attempt aimed at it has been made.
@@ -254,6 +260,17 @@ besides, none of which fails a check:
 - The threshold-voltage recovery measures power with the last sign-off
   run's activity, which is missing in a clean build, and a round that meets
   one path it can't explain is withdrawn whole.
+- The ECO stage's detailed router keeps every untouched net's wires and
+  marks 228 spacing markers on clock nets with the tree's non-default rule
+  that it can't mend (eco-1). The stage fails only on markers on the
+  change's own nets and spares and leaves the rest to sign-off's DRC on the
+  GDS, which passed. The router also stopped once with `DRT-1231` at an
+  untouched pin, which costs a second whole-block route (about 20 minutes
+  each), and it rerouted neighbours: sign-off counts 137 nets with new
+  wires for the stage's 14.
+- After a change, the islands that it used are no longer full, so the
+  distance of some registers to a full island of their domain exceeds the
+  25 um that the base layers are built to (27.9 um after eco-1).
 - Two ungated units, `u_ctrl` and `u_stream_out`, are idle in most cycles
   of the workload. Gating them would be an RTL change and is not made.
 - The Liberty models are guard-banded against flat timing, per pin at the
@@ -290,6 +307,8 @@ platform, Yosys, Verilator, Icarus Verilog, KLayout and Python 3.
 | `make four-state`, `make scan-shift` | four-state Icarus simulation after reset, and a shift through every scan chain, on the final netlist |
 | `make check-spares` | every spare against its placement table, and each register's distance to a full island of its domain (also in `make ci-check`) |
 | `make metal-eco ECO=NAME ECO_CHANGE=FILE`, `make eco-dryrun` | a metal-only ECO on the released database with spare cells, and the dry run of runs/eco-1/ with its sign-off |
+| `make metal-eco-finish ECO=NAME`, `make eco-dryrun-checks` | the ECO stage from after its change phase (report, timing, hold repair, GDS, spare check), and the dry run's sign-off, shift simulation and chain check, each on its own |
+| `make eco-markers-test` | the test of the ECO stage's split of the router's markers, on markers copied from the dry run |
 | `make spare-sizing` | the representative change mapped to the spare islands' cell kinds |
 
 ## Documents
