@@ -284,9 +284,10 @@ those of design.json.
        named only the sums macro.
      - Each macro's lead against its target is given in the run record and
        in the README, and the leads that stay short are listed there as
-       open (route-14: sums macro 4.2, map macros 22.5 and 31.1, banks 35.7
-       to 43.6 ps). The target itself is kept.
-     - ``make clock-report`` in runs/route-14.rst and the README
+       open (route-15, as route-14: sums macro 4.2, map macros 22.5 and 31.1,
+       banks 35.7 to 43.6 ps). The target itself is kept.
+     - ``make clock-report`` in runs/route-15.rst and runs/route-14.rst, and
+       the README
    * - R6-2
      - low
      - Sign-off's clock-pin slew at TT was 43.5 ps in route-13, above the
@@ -313,7 +314,8 @@ those of design.json.
        register and control units, and every register must lie within 25 um
        of a full island of its own domain.
      - ``scripts/check_spares.tcl`` (seen failing, runs/checks.rst) and the
-       dry run's spare flop in each clock domain (runs/eco-1.rst)
+       dry run's spare flop in each clock domain, one of them by the control
+       unit and one by the register unit (runs/eco-1.rst)
    * - R6-4
      - high
      - A spare flop whose clock is tied, that sits outside the chains, or
@@ -324,7 +326,8 @@ those of design.json.
        tree, in the tree-order chains but never at a chain's end, with SE on
        ``scan_en``, and are not dont_touch.
      - ``scripts/check_spares.tcl``, the shift simulation and the chain
-       list check, and the dry run's clones (runs/eco-1.rst)
+       list check, and the dry run's clones, after which sign-off, the shift
+       simulation and the chain list check passed (runs/eco-1.rst)
    * - R6-5
      - high
      - The recovery leaves the paths that a change would tap with 10 ps of
@@ -333,7 +336,8 @@ those of design.json.
      - The recovery keeps a 35 ps reserve on top of its margin on every
        path that starts or ends in the control unit or in a map's
        accumulate stage, and a path already under it keeps what it had.
-     - the reserve and the worst slack on those paths in runs/route-14.rst;
+     - the reserve and the worst slack on those paths in runs/route-15.rst
+       and runs/route-14.rst;
        the worst such path had 11.9 ps before the recovery, so the reserve
        is not met there (listed as open)
    * - R6-6

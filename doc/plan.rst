@@ -806,7 +806,7 @@ the worst setup slack at SS on those paths. In route-14 and route-15 it was
 11.9 ps before the recovery and 11.4 ps after, so the reserve is not met on the worst of
 those paths, and the reserve's own cost in power was not measured.
 
-Cost. In route-14 the spares are 924 of 50,668 cells (1.82%) and 111.0 of
+Cost. In route-14 and route-15 the spares are 924 of 50,668 cells (1.82%) and 111.0 of
 7,998.6 um2 (1.39%). They draw 0.100 mW at TT, nearly all of it the clock
 power of their 88 flops, and 0.007 mW of leakage at SS, and the clock buffers
 draw 0.011 mW more than in route-13. The standard cells draw 19.13 mW, 0.6%
