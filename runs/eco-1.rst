@@ -256,3 +256,15 @@ Worst slack of each mode at each corner on the dry run's database
      - 5.7
      - ``u_propagate.g_map[0].odd_part_q[2]$_DFFE_PP_/QN``
      - ``u_propagate.g_map[0].u_map.u_macro/wdata_in[26]``
+
+Checks of the stage not yet seen failing
+----------------------------------------
+
+The stage's checks before routing, its end compare of the base layers and
+its split of the router's markers were seen failing on bad inputs
+(runs/checks.rst). These were not: the limit of four router attempts after
+``DRT-1231``, a ``DRT-1231`` pin that names no net, a fill count that
+disagrees with the base-layer list, the timing step's setup miss, a hold
+miss at a port, and the repair phase as a whole (no input fell under the
+hold margin in this dry run, so no spare delay cell was used), with its
+missing delay cell and its final hold check.
