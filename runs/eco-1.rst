@@ -29,8 +29,13 @@ record``, with every other check as above. The lock check has nothing to
 compare in the scratch folder. The shift simulation (``SCAN PASS: 17 chains
 shift their exact length``) and the chain list check (17 chains, 9,705 scan
 flops, 9,705 listed) passed on the stage's database. A second, whole ``make
-eco-dryrun`` from a fresh clone was started after the record rows were
-committed; its result is given in the README if it finished.
+eco-dryrun`` ran afterwards in another scratch folder, from a fresh clone of
+commit 663eb03 that took the record rows (commit 7c4fcb3) before its checks
+began. It wrote the same stage report and the same final netlist, and ended
+``SIGNOFF PASS hubnerite-eco-1: 29 passed; not applicable: lock, antenna,
+rebuilt, levels, faults`` with the record check passing, then ``SCAN PASS:
+17 chains shift their exact length``, ``scan chains: passed`` and
+``eco-dryrun: passed``.
 
 The change
 ----------

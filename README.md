@@ -72,7 +72,9 @@ Targets of release 1.2 against release 1.1, from route-15:
   passed` with `[frozen]` passing (base layers, pins, outline and ports
   unchanged), and the shift simulation and the chain list check passed.
   Setup at SS went from +10.0 to +10.4 ps and hold at FF from +6.9 to
-  +5.7 ps
+  +5.7 ps. A whole `make eco-dryrun` from a fresh clone then ended
+  `eco-dryrun: passed`, with the record check against the dry run's own
+  rows
 
 Each miss above was reached by one build (route-14, repeated by route-15);
 no second attempt aimed at it has been made.
