@@ -19,7 +19,7 @@ database. The spare check first failed there, because it counted a spare
 flop whose scan output feeds a hold buffer of its chain as used; it now
 follows a chain's hold buffers, and passes with every island full.
 
-No clean build of release 1.2 was run. It is the next step.
+No clean build of release 1.2 was run here; route-15 is that build (runs/route-15.rst).
 
 .. image:: route-14.png
    :alt: routed layout of route-14
