@@ -6,6 +6,7 @@ SIGNOFF_CONFIG := signoff/hubnerite.toml
 all: test
 
 include flow/flow.mk
+include flow/eco_patch.mk
 
 # the test command that CI runs
 test:

@@ -189,11 +189,11 @@ Fields not listed read 0.
      - RW1C
      - sticky event bits, each cleared by writing 1: [0] ``job_done``,
        [1] ``protocol_error``, [2] ``command_refused``, [3] ``command_cancelled``,
-       [4] ``core_reset``
+       [4] ``core_reset``; release 1.3 adds [5] ``map_saturated``
    * - 0x003
      - ``IRQ_ENABLE``
      - RW
-     - [4:0], one enable for each ``IRQ_STATUS`` bit
+     - [4:0], one enable for each ``IRQ_STATUS`` bit; release 1.3 adds [5]
    * - 0x004
      - ``LAMBDA``
      - RW
@@ -228,6 +228,63 @@ register domain sees the core go into reset. When an event and a write of 1
 to the same bit meet in one cycle, the bit stays set. ``done_count``,
 ``busy``, ``credits`` and the ``job_done`` and ``protocol_error`` events follow
 the core with a delay of up to 12 cycles of ``clk_reg``.
+
+Map saturation interrupt (release 1.3)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 tells the host when a propagate map that the engine writes out
+holds an entry at the ceiling, ``2^24 - 1``. Such a map understates what its
+frame passes on, so the host should treat that frame's keep decision with
+care. Release 1.2 and earlier have no such bit. Nothing else in the register
+map changes.
+
+Every map beat (TDEST 1) whose entry, bits [23:0], equals ``0xFF_FFFF`` is
+one event, counted when the beat leaves the propagation engine. That covers
+an entry that the accumulation clamped, one whose sum reached exactly
+``2^24 - 1`` (for example ``2^24 - 2`` plus a part of 1), and one that was
+loaded at ``2^24 - 1`` from the input map and left untouched. A map with no
+entry at the ceiling raises nothing. Search and decide jobs never raise it.
+
+The core keeps a pending flag that each event sets. The status mailbox loads
+its snapshot in exactly one cycle of each handshake round, and the snapshot
+takes the flag (or an event of that same cycle) into bit 25 of the mailbox
+payload and clears the flag. At each capture of the mailbox, the register
+domain sets ``IRQ_STATUS.map_saturated`` when bit 25 of the captured snapshot
+is 1. ``IRQ_ENABLE`` bit 5 lets the bit drive ``reg_irq``, and the bit is
+cleared by writing 1 to it, as are the other sticky bits. An event and a write
+of 1 in the same cycle leave it set.
+
+No event is lost while both domains run. Every event goes into exactly one
+snapshot, and the register domain captures every snapshot once, so many
+events between two captures (at most 60 at one map beat a cycle, since two
+captures are at most 12 cycles of ``clk_reg`` apart) set the bit once.
+
+For a propagate job, ``map_saturated`` is set no later than that job's
+``job_done``, so a host that reads ``IRQ_STATUS`` on ``job_done`` sees it. A
+beat's event reaches the pending flag two cycles after the beat leaves the
+engine. The same beat needs at least two more cycles through the output
+stream's buffer and output register, and ``done_count`` changes one cycle
+after the last beat has moved on ``m_axis``. The flag and ``done_count`` go
+into one snapshot, so the capture that first shows a job in ``done_count``
+also shows the events of all its beats, if an earlier capture has not already
+shown them.
+
+Resets and clock gating:
+
+- A core reset alone clears the pending flag and does not set
+  ``map_saturated``. Events that the register domain has not captured when
+  the core reset begins may be lost.
+- A register reset alone clears ``map_saturated`` and its enable. Events in
+  the core during the register reset, and up to the first capture after it,
+  are not reported, since the first capture after a register reset raises
+  no event, as for ``job_done``.
+- The propagation engine's registers stop with its clock gate between jobs.
+  An event is counted only in a cycle in which the gate is open, so a cycle
+  with the gate closed never counts, whatever the output register holds.
+
+A host tells release 1.3 from release 1.2 by writing 1 to ``IRQ_ENABLE`` bit
+5 and reading it back: release 1.3 returns it as written, release 1.2 returns
+0. ``ID`` and every other register read the same in both.
 
 Commands
 --------
