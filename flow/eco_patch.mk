@@ -30,3 +30,63 @@ eco-synth:
 # The patched copy's design and bench checks under the ECO's configuration
 eco-bench:
 	signoff run signoff/hubnerite-$(ECO_PATCH).toml --only design,bench
+
+# The change file: the added logic mapped to the island kinds, its bindings checked on the released
+# final netlist, then written as the stage's patch. ECO_CHANGE_CHECK=1 compares it with the
+# committed file instead of writing it.
+ECO_NETLIST ?= $(FLOW_RESULTS)/6_final.v
+ECO_DELTA_TOP ?= map_saturation_delta
+ECO_DELTA_WORK = $(ECO_COPY)/delta
+eco-change:
+	@if [ ! -f $(ECO_NETLIST) ]; then echo "eco-change: FAILED: $(ECO_NETLIST) is missing"; exit 1; fi
+	scripts/eco_delta.sh eco/$(ECO_PATCH)/delta.sv $(ECO_DELTA_TOP) $(ECO_DELTA_WORK)
+	python3 scripts/eco_nets.py $(ECO_NETLIST) check eco/$(ECO_PATCH)/bindings.txt
+	python3 scripts/eco_change.py $(ECO_DELTA_WORK)/delta.json $(ECO_DELTA_TOP) eco/$(ECO_PATCH)/bindings.txt \
+		eco/$(ECO_PATCH)/delta.sv $(ECO_DELTA_WORK)/change.eco
+	@if [ "$(ECO_CHANGE_CHECK)" = 1 ]; then \
+		cmp -s $(ECO_DELTA_WORK)/change.eco eco/$(ECO_PATCH)/change.eco \
+		|| { echo "eco-change: FAILED: eco/$(ECO_PATCH)/change.eco differs from its generator"; exit 1; }; \
+	else cp $(ECO_DELTA_WORK)/change.eco eco/$(ECO_PATCH)/change.eco; fi
+	@echo "eco-change: eco/$(ECO_PATCH)/change.eco"
+
+# The ECO's database: the stage on the release's final database with the committed change
+ECO_VARIANT_RESULTS = $(FLOW_WORK)/results/asap7/hubnerite/$(ECO_PATCH)
+ECO_VARIANT_REPORTS = $(FLOW_WORK)/reports/asap7/hubnerite/$(ECO_PATCH)
+.PHONY: eco-layout eco-signoff eco-checks eco-handoff
+eco-layout:
+	$(MAKE) --no-print-directory metal-eco ECO=$(ECO_PATCH) ECO_CHANGE=eco/$(ECO_PATCH)/change.eco
+
+# Sign-off of the ECO and every project check on its database. Every part runs, and the target
+# fails if any part failed.
+eco-checks:
+	@status=0; \
+	signoff run signoff/hubnerite-$(ECO_PATCH).toml || status=1; \
+	$(MAKE) --no-print-directory check-slices SLICES_ODB=$(ECO_VARIANT_RESULTS)/6_final.odb \
+		SLICES_TABLE=$(ECO_VARIANT_RESULTS)/slices.tsv || status=1; \
+	$(MAKE) --no-print-directory ci-check CHECK_ODB=$(ECO_VARIANT_RESULTS)/6_final.odb \
+		SPARES_TABLE=$(ECO_VARIANT_RESULTS)/spares.tsv FLOW_REPORTS=$(ECO_VARIANT_REPORTS) HUB_SPARE_USED=1 || status=1; \
+	scripts/four_state.sh $(ECO_VARIANT_RESULTS)/6_final.odb $(FLOW_WORK)/gate/$(ECO_PATCH)_four_state || status=1; \
+	scripts/scan_shift.sh $(ECO_VARIANT_RESULTS)/6_final.odb $(ECO_VARIANT_RESULTS)/scan_chains.tsv \
+		$(FLOW_WORK)/gate/$(ECO_PATCH)_scan_shift || status=1; \
+	python3 scripts/check_scan_chains.py $(ECO_VARIANT_RESULTS)/6_final.v $(ECO_VARIANT_RESULTS)/scan_chains.tsv \
+		$(ECO_VARIANT_REPORTS)/scan_chains.txt || status=1; \
+	python3 scripts/check_targets.py $(ECO_VARIANT_REPORTS)/6_final_summary.txt \
+		$(ECO_VARIANT_REPORTS)/6_clock_tree.txt || status=1; \
+	$(MAKE) --no-print-directory power-table FLOW_RESULTS=$(ECO_VARIANT_RESULTS) FLOW_REPORTS=$(ECO_VARIANT_REPORTS) \
+		POWER_SIGNOFF=build/signoff/hubnerite-$(ECO_PATCH) FLOW_VARIANT=$(ECO_PATCH) || status=1; \
+	$(MAKE) --no-print-directory eco-handoff || status=1; \
+	if [ $$status != 0 ]; then echo "eco-checks: FAILED"; exit 1; fi; echo "eco-checks: passed"
+
+# Hand-off views of the ECO's database, beside the release's own
+eco-handoff:
+	$(MAKE) --no-print-directory handoff-views handoff-checks FLOW_VARIANT=$(ECO_PATCH) \
+		FLOW_RESULTS=$(ECO_VARIANT_RESULTS) HANDOFF=$(FLOW_WORK)/handoff-$(ECO_PATCH)
+
+# The whole ECO from the release's final database: patched copy, its synthesis, the change file
+# against the committed one, the stage, and eco-checks
+eco-signoff:
+	$(MAKE) --no-print-directory eco-copy
+	$(MAKE) --no-print-directory eco-synth
+	$(MAKE) --no-print-directory eco-change ECO_CHANGE_CHECK=1
+	$(MAKE) --no-print-directory eco-layout
+	$(MAKE) --no-print-directory eco-checks

@@ -6,7 +6,9 @@ usage: eco_nets.py NETLIST check BINDINGS
 
 Register outputs, input ports and the outputs of macros and clock gates are random; every other
 net is evaluated through its cell's Liberty function. BINDINGS lines are 'define NAME EXPRESSION',
-'bias PORT PROBABILITY' (of a 1, for ports that a decoder reads) and 'bind NAME NET EXPRESSION' (NET as the netlist names it, '~NET' for a net that carries the
+'bias PORT PROBABILITY' (of a 1, for ports that a decoder reads), 'bind NAME NET EXPRESSION' and
+'load NAME INSTANCE/PIN', a released pin that moves onto the new output NAME and must now be on the
+net bound to NAME_old (NET as the netlist names it, '~NET' for a net that carries the
 complement, '?' while unknown). An expression is Python over q("register"), the true output of the
 register whose instance name is that name followed by '$', p("port[bit]"), the names defined
 above it, and ~ & | ^. check fails on any mismatch, unknown name or unknown net; find lists the
@@ -241,7 +243,8 @@ def evaluate(netlist_path, biases, seed=1):
 
     for net in list(drivers):
         value(net)
-    return values, registers
+    pins = {instance: connections for _, instance, connections in instances}
+    return values, registers, pins
 
 
 def parse_cached(cache, function):
@@ -279,7 +282,7 @@ def read_bindings(path, values, registers):
         if parts[0] == "define" and len(parts) == 2 and len(parts[1].split(None, 1)) == 2:
             name, expression = parts[1].split(None, 1)
             defined[name] = expression_value(expression, values, registers, defined)
-        elif parts[0] == "bias":
+        elif parts[0] in ("bias", "load"):
             continue
         elif parts[0] == "bind" and len(parts) == 2 and len(parts[1].split(None, 2)) == 3:
             name, net, expression = parts[1].split(None, 2)
@@ -301,7 +304,7 @@ def main():
             if len(words) != 3:
                 fail(f"bias line does not parse: {line}")
             biases[words[1]] = float(words[2])
-    values, registers = evaluate(netlist, biases)
+    values, registers, pins = evaluate(netlist, biases)
     bindings = read_bindings(path, values, registers)
     if mode == "find":
         targets = [binding for binding in bindings if binding[0] == sys.argv[4]]
@@ -318,6 +321,22 @@ def main():
         print(f"eco_nets: {found} nets")
         return
     failures = 0
+    bound = {name: net.lstrip("~") for name, net, _, _ in bindings}
+    for line in Path(path).read_text().splitlines():
+        words = line.split("#", 1)[0].split()
+        if not words or words[0] != "load":
+            continue
+        if len(words) != 3 or "/" not in words[2]:
+            fail(f"load line does not parse: {line}")
+        instance, pin = words[2].rsplit("/", 1)
+        instance = instance.lstrip("\\")
+        if instance not in pins or pin not in pins[instance]:
+            print(f"MISMATCH {words[1]}: no pin {words[2]} in the netlist")
+            failures += 1
+        elif words[1] + "_old" in bound and pins[instance][pin] != bound[words[1] + "_old"]:
+            print(f"MISMATCH {words[1]}: {words[2]} is on {pins[instance][pin]}, not on the net of "
+                  f"{words[1]}_old, {bound[words[1] + '_old']}")
+            failures += 1
     for name, net, target, expression in bindings:
         inverted = net.startswith("~")
         net = net.lstrip("~")

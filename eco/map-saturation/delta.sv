@@ -8,24 +8,25 @@ module map_saturation_delta (
     input  logic        clk_reg,
 
     // propagation engine
-    input  logic        core_reset,
+    input  logic        core_reset_propagate,
     input  logic [23:0] entry_n,
     input  logic        map_valid_n,
     input  logic        accept_n,
-    input  logic        select_propagate,
+    input  logic        select_propagate_n,
     input  logic        gate_enable,
 
     // control unit
-    input  logic        snapshot_load,
+    input  logic        core_reset_control,
+    input  logic        snapshot_load_n,
 
     // register unit
-    input  logic        reg_reset,
+    input  logic        reg_reset_n,
     input  logic        status_capture,
     input  logic        status_seen_n,
-    input  logic        enable_write,
+    input  logic        enable_write_n,
     input  logic        status_write,
     input  logic        write_data_5,
-    input  logic        address_is_2,
+    input  logic        address_is_2_n,
     input  logic        address_is_3,
     input  logic        serve_read,
     input  logic        irq_next_old,
@@ -38,7 +39,8 @@ module map_saturation_delta (
     logic map_saturated_q;
 
     always_ff @(posedge clk_core) begin
-        map_saturated_q <= ~core_reset & ~map_valid_n & ~accept_n & select_propagate & gate_enable & ~(|entry_n);
+        map_saturated_q <= ~core_reset_propagate & ~map_valid_n & ~accept_n & ~select_propagate_n & gate_enable
+                           & ~(|entry_n);
     end
 
     // pending flag and mailbox payload bit 25
@@ -46,11 +48,11 @@ module map_saturation_delta (
     logic snapshot_saturated_q;
 
     always_ff @(posedge clk_core) begin
-        saturate_pending_q <= ~core_reset & (saturate_pending_q | map_saturated_q) & ~snapshot_load;
+        saturate_pending_q <= ~core_reset_control & (saturate_pending_q | map_saturated_q) & snapshot_load_n;
     end
 
     always_ff @(posedge clk_core) begin
-        if (snapshot_load) begin
+        if (~snapshot_load_n) begin
             snapshot_saturated_q <= saturate_pending_q | map_saturated_q;
         end
     end
@@ -63,18 +65,18 @@ module map_saturation_delta (
     assign map_event = status_capture & ~status_seen_n & snapshot_saturated_q;
 
     always_ff @(posedge clk_reg) begin
-        if (reg_reset) begin
+        if (~reg_reset_n) begin
             status_q <= 1'b0;
             enable_q <= 1'b0;
         end else begin
             status_q <= (status_q & ~(status_write & write_data_5)) | map_event;
-            if (enable_write) begin
+            if (~enable_write_n) begin
                 enable_q <= write_data_5;
             end
         end
     end
 
-    assign irq_next    = irq_next_old | (~reg_reset & status_q & enable_q);
-    assign read_next_5 = read_next_5_old | (serve_read & ((address_is_2 & status_q) | (address_is_3 & enable_q)));
+    assign irq_next    = irq_next_old | (reg_reset_n & status_q & enable_q);
+    assign read_next_5 = read_next_5_old | (serve_read & ((~address_is_2_n & status_q) | (address_is_3 & enable_q)));
 
 endmodule
