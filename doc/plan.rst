@@ -839,6 +839,125 @@ ECO has its own sign-off configuration, which includes the project's
 configuration and the same locked limits, names the released database in
 ``[frozen]`` and keeps ``base_layers``, ``pins``, ``outline`` and ``ports``.
 
+Release 1.3: map saturation as a metal-only change
+--------------------------------------------------
+
+Release 1.3 adds the ``map_saturated`` interrupt of the interface document
+(Register port, Map saturation interrupt) to release 1.2 in the metal layers
+alone. The RTL, bench, model and case-generator changes are patches in
+eco/map-saturation/, and ``make eco-copy`` applies them to a copy in
+build/eco/map-saturation/, whose own design file and cases the sign-off
+configuration signoff/hubnerite-map-saturation.toml reads.
+
+Source of the event. The representative change taps the accumulate stage's
+clamp selects. That stage holds the block's worst reserved paths (11.4 ps of
+setup at SS in route-15, against the reserve of 45 ps), and a tap costs up to
+34 ps on an x1 driver. Synthesis also merged three of the four selects
+(even and odd entry, two maps) into the per-bit logic, so only map 0's even
+select is a net of its own (``_27914_``, an AND3x4 with six buffers, whose
+worst path has 52.7 ps at SS on the flow's parasitics). A register later on
+that path doesn't carry the meaning either, since ``forward_word_q`` holds
+``2^24 - 1`` just the same after ``2^24 - 2 + 1``. We take the event at the
+map's output register instead, where an entry leaves the engine. Its flops
+and qualifiers have room to spare (route-15's database, flow parasitics,
+scripts/tap_timing.tcl):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 22 14 14 14
+
+   * - tapped net
+     - driver
+     - loads
+     - setup at SS, ps
+     - hold at FF, ps
+   * - ``map_entry_q`` [23:0], QN
+     - SDFHx1
+     - 3
+     - 483.8 to 646.0
+     - 17.6 to 31.6
+   * - ``map_valid`` QN
+     - SDFHx1
+     - 3
+     - 265.9
+     - 27.6
+   * - ``accept_q`` QN (output stream)
+     - SDFHx1
+     - 7
+     - 192.2
+     - 34.8
+   * - select of a propagate job, inverted
+     - OR3x1
+     - 3
+     - 304.5
+     - 56.3
+   * - the unit's clock-gate enable
+     - INVx1
+     - 1
+     - 168.0
+     - 170.8
+   * - mailbox load, inverted (control unit)
+     - BUFx2
+     - 18
+     - 453.5
+     - 155.1
+   * - ``status_capture`` (register unit)
+     - BUFx2
+     - 20
+     - 4411.4
+     - 136.3
+
+The hold figures are those of the paths that already end at the tapped
+nets' loads. A tap only adds load there, which delays those paths and does
+not take hold slack away.
+
+Transport. The representative change counts events in 7 bits and compares
+each captured count with the previous one. Mapped to the island kinds, its
+control and register parts take 23 flops and 106 gates (``make
+spare-sizing``), most of what the 18 islands around the two units hold, and
+a core reset's return to 0 would need its own rule. We keep a pending flag
+instead. An event sets it, the mailbox's snapshot takes it into payload bit
+25 in the one cycle of each handshake round in which the snapshot loads, and
+the register unit raises the bit when a captured snapshot has bit 25 set.
+Every event goes into exactly one snapshot and every snapshot is captured
+once, so nothing wraps or is lost while both domains run, and a core reset
+clears the flag without raising anything.
+
+The added logic. eco/map-saturation/delta.sv holds the added logic as one
+module whose ports are nets of release 1.2's final netlist.
+eco/map-saturation/bindings.txt names each net with the RTL function that it
+must carry, and scripts/eco_nets.py checks all 42 bindings by simulating the
+final netlist on 4,096 random patterns (flop outputs and ports random, every
+gate through its Liberty function). Nets that exist only inverted are bound
+to ports ending in ``_n``. scripts/eco_delta.sh maps the module to the
+island kinds at LVT with every other kind dont_use, pricing each kind by its
+count in an island, and scripts/eco_change.py turns the mapped netlist into
+the stage's change file (``make eco-change``). The change has 59 cells:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - kind
+     - output register (clk_core)
+     - control and register units
+     - total
+   * - flops
+     - 1
+     - 2 clk_core, 2 clk_reg
+     - 5
+   * - NOR2, NAND2, INV
+     - 33
+     - 13
+     - 46
+   * - AOI21, OAI21, AO22
+     - 0
+     - 8
+     - 8
+
+Ten islands lie within the stage's 50 um of the output register (c19, c20,
+c21, c26, c27, c28, c32, c33, c36, c37), with 10 NAND2, 20 NOR2 and 20 INV.
+
 Verification
 ------------
 
