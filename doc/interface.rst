@@ -274,10 +274,13 @@ Resets and clock gating:
 - A core reset alone clears the pending flag and does not set
   ``map_saturated``. Events that the register domain has not captured when
   the core reset begins may be lost.
-- A register reset alone clears ``map_saturated`` and its enable. Events in
-  the core during the register reset, and up to the first capture after it,
-  are not reported, since the first capture after a register reset raises
-  no event, as for ``job_done``.
+- A register reset alone clears ``map_saturated`` and its enable. The first
+  capture after the reset raises no event, as for ``job_done``, so the events
+  in its snapshot are lost. That snapshot is the last one that the core
+  loaded before the reset or in its first cycles, since the handshake stops
+  while the register domain is in reset. Events after it wait in the pending
+  flag, also during the reset, and set the bit at the second capture after
+  the reset ends, at most 24 cycles of ``clk_reg`` after it.
 - The propagation engine's registers stop with its clock gate between jobs.
   An event is counted only in a cycle in which the gate is open, so a cycle
   with the gate closed never counts, whatever the output register holds.

@@ -7,7 +7,7 @@
 ECO_PATCH ?= map-saturation
 ECO_PATCHES ?= rtl model tb
 ECO_COPY = build/eco/$(ECO_PATCH)
-ECO_COPY_FLOW = $(ECO_COPY)/flow
+ECO_COPY_FLOW = build/eco/$(ECO_PATCH)-flow
 
 .PHONY: eco-copy eco-synth eco-change eco-bench
 eco-copy:
@@ -36,7 +36,7 @@ eco-bench:
 # committed file instead of writing it.
 ECO_NETLIST ?= $(FLOW_RESULTS)/6_final.v
 ECO_DELTA_TOP ?= map_saturation_delta
-ECO_DELTA_WORK = $(ECO_COPY)/delta
+ECO_DELTA_WORK = build/eco/$(ECO_PATCH)-delta
 eco-change:
 	@if [ ! -f $(ECO_NETLIST) ]; then echo "eco-change: FAILED: $(ECO_NETLIST) is missing"; exit 1; fi
 	scripts/eco_delta.sh eco/$(ECO_PATCH)/delta.sv $(ECO_DELTA_TOP) $(ECO_DELTA_WORK)

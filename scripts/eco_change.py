@@ -141,7 +141,7 @@ def main():
         if bit not in drivers:
             fail(f"output {name} has no driving cell")
         for pin in loads[name]:
-            body.append(f"move {pin} {drivers[bit]}")
+            body.append(f"move {pin} {net_of(drivers[bit])}")
     with open(output_path, "w") as output:
         output.write("\n".join(lines + [""] + declarations + [""] + body) + "\n")
     flops = sum(1 for _, kind, _ in cells if kind in FLOP_KINDS)

@@ -8,12 +8,13 @@ design = "$copy/signoff-design.json"
 
 [vars]
 copy = "build/eco/map-saturation"
+synth_flow = "build/eco/map-saturation-flow"
 base = "build/flow/results/asap7/hubnerite/base"
 results = "build/flow/results/asap7/hubnerite/map-saturation"
 layout = "6_final"
 
 [files]
-synth = "$copy/flow/results/asap7/hubnerite/base/1_2_yosys.v"
+synth = "$synth_flow/results/asap7/hubnerite/base/1_2_yosys.v"
 odb = "$results/$layout.odb"
 gds = "$results/6_final.gds"
 

@@ -86,7 +86,7 @@ diff -ru -x __pycache__ a/model/gen_cases.py b/model/gen_cases.py
              lines.append(" ".join(f"{word:08x}" for word in job.register_words()))
          return "\n".join(lines) + "\n"
  
-@@ -732,6 +771,191 @@
+@@ -732,6 +771,201 @@
      return case
  
  
@@ -167,6 +167,9 @@ diff -ru -x __pycache__ a/model/gen_cases.py b/model/gen_cases.py
 +    return MapJob(case.jobs[-1], reference_map, updated, width)
 +
 +
++MAP_PHASE_JOBS = 60
++
++
 +def build_map_saturation():
 +    rng = random.Random(1313)
 +    top = hub.MAP_MAX
@@ -241,6 +244,13 @@ diff -ru -x __pycache__ a/model/gen_cases.py b/model/gen_cases.py
 +                                loaded={(bx, by): top - 8 * (bx % 3) for by in range(4) for bx in range(16)},
 +                                moves={(bx, by): (0, 0, 20) for by in range(4) for bx in range(16)})
 +
++    # One event a job. The bench pushes job n at clk_reg cycle n mod 12 of a 12-cycle frame, and
++    # its event sits at beat n // 12, so the events meet every phase of a mailbox round of up to
++    # 12 cycles of clk_reg, the cycle in which the mailbox loads its snapshot among them.
++    phases = [map_job(case, rng, f"phase {n}", 12, n % 4, 16, 1, loaded={(n // 12, 0): top}, low=top - 1)
++              for n in range(MAP_PHASE_JOBS)]
++    require(all(len(job.ceiling()) == 1 for job in phases), "every phase job has one event")
++
 +    check_map_saturation(jobs, decision)
 +    return case
 +
@@ -278,7 +288,7 @@ diff -ru -x __pycache__ a/model/gen_cases.py b/model/gen_cases.py
  def build_all():
      return [
          build_workload(),
-@@ -744,6 +968,7 @@
+@@ -744,6 +978,7 @@
          build_ties(),
          build_narrow(),
          build_slot_reuse(),

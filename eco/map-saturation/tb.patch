@@ -159,7 +159,7 @@ diff -ru a/tb/hub_tb.sv b/tb/hub_tb.sv
          logic [31:0] patterns [4] = '{32'hffff_ffff, 32'ha5a5_a5a5, 32'h5a5a_5a5a, 32'h0000_0000};
          int          widths [6] = '{3, 0, 1, 130, 254, 255};
          int          heights [3] = '{0, 129, 255};
-@@ -1932,10 +2046,385 @@
+@@ -1932,10 +2046,400 @@
          final_checks(32'h0, IRQ_ALL & ~(32'h1 << IRQ_JOB_DONE));
      endtask
  
@@ -176,7 +176,8 @@ diff -ru a/tb/hub_tb.sv b/tb/hub_tb.sv
 +    localparam int MAP_BURST = 9;
 +    localparam int MAP_CORE_RESET = 10;
 +    localparam int MAP_REG_RESET = 11;
-+    localparam int MAP_JOBS = 12;
++    localparam int MAP_FIRST_PHASE = 12;
++    localparam int MAP_PHASE_SPAN = 12;
 +
 +    // idle time around the gated job, and the core reset's length
 +    localparam int MAP_IDLE_CYCLES = 40;
@@ -216,9 +217,9 @@ diff -ru a/tb/hub_tb.sv b/tb/hub_tb.sv
 +        int width;
 +        int height;
 +
-+        if (job_count != MAP_JOBS || job_kind(MAP_SEARCH) != KIND_SEARCH || job_kind(MAP_DECIDE) != KIND_DECIDE)
-+            fail("the map_saturation case must have 12 jobs, a search first and a decide sixth");
-+        for (int job = MAP_CLAMP; job < MAP_JOBS; job++)
++        if (job_count <= MAP_FIRST_PHASE || job_kind(MAP_SEARCH) != KIND_SEARCH || job_kind(MAP_DECIDE) != KIND_DECIDE)
++            fail("the map_saturation case must have more than 12 jobs, a search first and a decide sixth");
++        for (int job = MAP_CLAMP; job < job_count; job++)
 +            if (job != MAP_DECIDE && job_kind(job) != KIND_PROPAGATE)
 +                fail($sformatf("map_saturation: %s must be a propagate job", job_name(job)));
 +        if (map_ceiling_count[MAP_CLAMP] == 0 || map_ceiling_count[MAP_UNTOUCHED] != 1 || map_ceiling_count[MAP_EXACT] != 1
@@ -241,6 +242,9 @@ diff -ru a/tb/hub_tb.sv b/tb/hub_tb.sv
 +        if (height < 3 || map_ceiling_beats_from(MAP_REG_RESET, (height - 2) * width) == 0
 +                || map_ceiling_beats_from(MAP_REG_RESET, 0) == map_ceiling_beats_from(MAP_REG_RESET, (height - 2) * width))
 +            fail("map_saturation: the register-reset job needs ceiling entries before and in its last two rows");
++        for (int job = MAP_FIRST_PHASE; job < job_count; job++)
++            if (map_ceiling_count[job] != 1)
++                fail($sformatf("map_saturation: %s needs exactly one ceiling entry", job_name(job)));
 +    endfunction
 +
 +    // every pushed job out, committed and counted in the captured done_count
@@ -293,7 +297,7 @@ diff -ru a/tb/hub_tb.sv b/tb/hub_tb.sv
 +
 +    // A job pushed with job_done and map_saturated clear. The read that first shows job_done
 +    // must also show the job's map_saturated from the case data.
-+    task automatic map_job_on_done(input int job, input string what);
++    task automatic map_job_on_done(input int job, input string what, input int phase = -1, input bit report = 1'b1);
 +        logic [31:0] value;
 +        int          polls = 0;
 +        bit          expected = map_job_saturates(job);
@@ -303,6 +307,10 @@ diff -ru a/tb/hub_tb.sv b/tb/hub_tb.sv
 +        map_wait_idle();
 +        irq_clear((32'h1 << IRQ_JOB_DONE) | (32'h1 << IRQ_MAP_SATURATED));
 +        map_expect(1'b0, 1'b1, {what, ", before it"});
++        if (phase >= 0)
++            do
++                @(posedge clk_reg);
++            while (reg_cycle % MAP_PHASE_SPAN != phase);
 +        push_next();
 +        do begin
 +            reg_read(ADDR_IRQ_STATUS, value);
@@ -315,7 +323,8 @@ diff -ru a/tb/hub_tb.sv b/tb/hub_tb.sv
 +                           set_or_clear(expected)));
 +        map_wait_idle();
 +        map_expect(expected, 1'b1, {what, ", after it"});
-+        $display("CHECK map_saturated %s: %s on the read that first shows job_done, %0d ceiling beats",
++        if (report)
++            $display("CHECK map_saturated %s: %s on the read that first shows job_done, %0d ceiling beats",
 +                 what, set_or_clear(expected), map_ceiling_count[job]);
 +    endtask
 +
@@ -533,6 +542,12 @@ diff -ru a/tb/hub_tb.sv b/tb/hub_tb.sv
 +        map_burst();
 +        map_core_reset();
 +        map_reg_reset();
++
++        // one event a job, pushed in every phase of a 12-cycle frame of clk_reg
++        for (int job = MAP_FIRST_PHASE; job < job_count; job++)
++            map_job_on_done(job, $sformatf("one event, %s", job_name(job)), (job - MAP_FIRST_PHASE) % MAP_PHASE_SPAN, 1'b0);
++        $display("CHECK map_saturated on job_done: %0d jobs of one event each, pushed in every phase of %0d clk_reg cycles",
++                 job_count - MAP_FIRST_PHASE, MAP_PHASE_SPAN);
 +        wait_all_done();
 +        final_checks(32'h0, IRQ_ALL & ~(32'h1 << IRQ_JOB_DONE));
 +    endtask
@@ -545,7 +560,7 @@ diff -ru a/tb/hub_tb.sv b/tb/hub_tb.sv
          case (case_name)
              "stalls": begin
                  u_fetch_dma.configure(35, seed);
-@@ -1944,6 +2433,10 @@
+@@ -1944,6 +2448,10 @@
              end
              "saturate": u_write_dma.configure(33, seed);
              "protocol": fill_unused_bits = 1'b1;
@@ -556,7 +571,7 @@ diff -ru a/tb/hub_tb.sv b/tb/hub_tb.sv
              default: u_write_dma.configure(100, seed);
          endcase
          power_up(case_name != "registers");
-@@ -1953,6 +2446,7 @@
+@@ -1953,6 +2461,7 @@
              "reg_reset": run_reg_reset();
              "protocol": run_protocol();
              "registers": run_registers();
