@@ -14,6 +14,8 @@ test:
 	$(MAKE) ci-place
 	$(MAKE) ci-check
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.odb
+	$(MAKE) eco-copy
+	$(MAKE) eco-bench
 
 # stimulus and expected output of every bench run, from the reference model
 cases:

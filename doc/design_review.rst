@@ -357,3 +357,52 @@ those of design.json.
        reference, written at hand-off, and fails on any difference.
      - the stage's check, seen failing on a reference that does not match
        (runs/checks.rst)
+   * - R7-1
+     - high
+     - The ECO stage could join a new cell only to nets that already
+       existed, so a counter or a compare made of spares could not be built.
+     - The change file declares nets between new cells, a new cell's input
+       can join another new cell's output, and new cells are mapped after
+       the cells that they join, so that a chain lands on nearby islands.
+     - the two-cell chain of the dry run (runs/eco-1.rst), the stage's
+       checks seen failing (runs/checks.rst) and the map-saturation run
+       (runs/eco-2.rst), whose 59 cells drive 59 declared nets
+   * - R7-2
+     - high
+     - The locked bench expects ``IRQ_ENABLE`` to read back 0x1F and bits
+       31:5 of ``IRQ_STATUS`` to stay zero, and the locked ``saturate`` case
+       would set bit 5.
+     - The test patch changes those three lines alone, each with its reason
+       (``IRQ_ALL``, the read-back mask, and bit 5 expected from the model),
+       and adds the rest.
+     - the patched bench's ``registers`` and ``saturate`` runs, which fail
+       on the patched RTL without those lines (runs/eco-2.rst)
+   * - R7-3
+     - high
+     - A tap on the accumulate stage's clamp select loads the block's worst
+       reserved path (11.4 ps at SS), and a later register there doesn't
+       carry the meaning.
+     - The event is taken at the map's output register, whose taps have
+       88.6 ps or more of setup slack at SS, and counted when the beat
+       leaves the engine.
+     - the tap table in the specification's release 1.3 section, and the
+       touched paths' slack in runs/eco-2.rst
+   * - R7-4
+     - medium
+     - The stage's hold repair delays every path into the failing pin, and
+       its slower-kind order never takes effect, since the delay kinds share
+       one Liberty function.
+     - The repair picks delay cells by master, slowest first, and where the
+       pin's setup can't afford the delay, it puts the delay on the short
+       path's own branch.
+     - the repair's checks seen failing (runs/checks.rst), its scratch run
+       and the map write pins' hold and setup before and after
+       (runs/eco-1.rst, runs/eco-2.rst)
+   * - R7-5
+     - low
+     - The map macro's write enable also covers load writes, so qualifying
+       the event by it counts stale data.
+     - The event is qualified by the beat moving at the output register
+       (valid, ready and a propagate job) and by the unit's clock-gate
+       enable, not by any macro write.
+     - the bench's gating case in the ``map_saturation`` run

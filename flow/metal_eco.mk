@@ -38,27 +38,51 @@ metal-eco:
 	$(MAKE) --no-print-directory metal-eco-finish ECO=$(ECO)
 
 # The stage after the change phase: report, timing, hold repair with spare delay cells, GDS and
-# the spare check. It restarts an ECO whose change phase has run.
+# the spare check. It restarts an ECO whose change phase has run. The timing runs one corner a
+# session, FF first; ECO_HOLD_MARGIN is raised only to try the repair on a scratch copy.
+ECO_HOLD_MARGIN ?= 5.0
+eco_timing = $(ECO_ORFS) CORNERS=fast run RUN_SCRIPT=flow/metal_eco_timing.tcl HUB_ECO_CORNER=fast $(1) \
+		HUB_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) $(ECO_FILES) RUN_LOG_NAME_STEM=$(2)_fast \
+	&& $(ECO_ORFS) CORNERS=slow run RUN_SCRIPT=flow/metal_eco_timing.tcl HUB_ECO_CORNER=slow $(1) \
+		HUB_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) $(ECO_FILES) RUN_LOG_NAME_STEM=$(2)_slow
+map_write = HUB_CHECK_ODB=$(ECO_RESULTS)/6_final.odb HUB_SPEF=$(ECO_RESULTS)/6_final.spef \
+	HUB_REPORT=$(ECO_REPORTS)/eco_map_write_$(1).txt openroad -exit -no_splash -threads 2 \
+	scripts/map_write_timing.tcl < /dev/null
+
 .PHONY: metal-eco-finish
 metal-eco-finish:
 	@if [ -z "$(ECO)" ] || [ ! -f $(ECO_RESULTS)/6_1_fill.odb ]; then \
 		echo "metal-eco-finish: FAILED: no change phase result for ECO=$(ECO)"; exit 1; fi
 	$(ECO_ORFS) do-6_final.sdc do-6_report
-	$(ECO_ORFS) run RUN_SCRIPT=flow/metal_eco_timing.tcl $(ECO_FILES) RUN_LOG_NAME_STEM=eco_2_timing
-	@if [ -s $(ECO_RESULTS)/eco_hold.txt ] && grep -q . $(ECO_RESULTS)/eco_hold.txt; then \
+	$(call eco_timing,,eco_2_timing)
+	$(call map_write,first)
+	@if grep -q '^hold' $(ECO_RESULTS)/eco_hold.txt; then \
 		$(ECO_ORFS) run RUN_SCRIPT=flow/metal_eco.tcl HUB_ECO_PHASE=repair $(ECO_FILES) RUN_LOG_NAME_STEM=eco_3_repair \
 		&& $(ECO_ORFS) do-6_final.sdc do-6_report \
-		&& $(ECO_ORFS) run RUN_SCRIPT=flow/metal_eco_timing.tcl HUB_ECO_FINAL=1 $(ECO_FILES) \
-			RUN_LOG_NAME_STEM=eco_4_timing || exit 1; \
+		&& $(call eco_timing,HUB_ECO_FINAL=1,eco_4_timing) \
+		&& $(call map_write,final) || exit 1; \
+	else \
+		cp $(ECO_REPORTS)/eco_map_write_first.txt $(ECO_REPORTS)/eco_map_write_final.txt; \
 	fi
 	$(ECO_ORFS) do-gds
 	$(ORFS) run RUN_SCRIPT=flow/final_timing.tcl FLOW_VARIANT=$(ECO) RUN_LOG_NAME_STEM=6_timing
 	$(MAKE) --no-print-directory check-spares CHECK_ODB=$(ECO_RESULTS)/6_final.odb SPARES_TABLE=$(ECO_RESULTS)/spares.tsv \
 		FLOW_REPORTS=$(ECO_REPORTS) HUB_SPARE_USED=1
 	@echo "metal-eco: $(ECO) done"; cat $(ECO_REPORTS)/eco.txt | grep -v '^  net'
+	@tail -n 2 $(ECO_REPORTS)/eco_map_write_first.txt $(ECO_REPORTS)/eco_map_write_final.txt
 
-# Dry run on the released database: two register clones and a gate copy that keep the function,
-# then sign-off with the frozen base, the shift simulation and the chain check on the result
+# Map macro write data pins of a database and its SPEF (scripts/map_write_timing.tcl)
+MAP_ODB ?= $(FLOW_RESULTS)/6_final.odb
+MAP_SPEF ?= $(basename $(MAP_ODB)).spef
+MAP_REPORT ?= $(FLOW_REPORTS)/map_write.txt
+.PHONY: map-write-timing
+map-write-timing:
+	HUB_CHECK_ODB=$(MAP_ODB) HUB_SPEF=$(MAP_SPEF) HUB_REPORT=$(MAP_REPORT) \
+		openroad -exit -no_splash -threads 2 scripts/map_write_timing.tcl < /dev/null
+
+# Dry run on the released database: two register clones, a gate copy and a chain of two inverters
+# that keep the function, then sign-off with the frozen base, the shift simulation and the chain
+# check on the result
 ECO_DRYRUN := eco-1
 ECO_DRYRUN_RESULTS := $(FLOW_WORK)/results/asap7/hubnerite/$(ECO_DRYRUN)
 .PHONY: eco-dryrun
@@ -81,6 +105,11 @@ eco-dryrun-checks:
 .PHONY: eco-markers-test
 eco-markers-test:
 	tclsh tests/eco_markers/test.tcl
+
+# Test of the change file's reading, checks and mapping order (flow/metal_eco_change.tcl)
+.PHONY: eco-stage-test
+eco-stage-test:
+	tclsh tests/eco_stage/test.tcl
 
 # Spare-cell sizing: the representative change mapped to the island kinds (not merged)
 .PHONY: spare-sizing

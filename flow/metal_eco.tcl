@@ -1,17 +1,14 @@
 # Metal-only ECO on a released block
-# HUB_ECO_PHASE=change maps the netlist patch HUB_ECO_CHANGE onto free spare cells of eco_start.odb,
-# after checking that database against the release's base-layer reference HUB_ECO_REFERENCE.
-# HUB_ECO_PHASE=repair puts a spare hold delay cell ahead of each input pin listed in
-# HUB_ECO_HOLD, on 6_1_fill.odb. Both phases route the nets that they touched and write
-# 6_1_fill.odb, and both fail if any cell was added, removed, moved or resized, or any fill changed.
-#
-# Patch lines, one operation each ('#' starts a comment):
-#   cell NAME KIND [DOMAIN]   a new cell of the kit's cell KIND, a flop with its clock domain
-#   connect NAME/PIN TARGET   an input of a new cell onto a net, named or as INSTANCE/PIN
-#   move INSTANCE/PIN NAME/PIN   an existing input onto the net of a new cell's output
+# HUB_ECO_PHASE=change maps the change HUB_ECO_CHANGE (its lines: flow/metal_eco_change.tcl) onto
+# free spare cells of eco_start.odb, after checking that database against the release's base-layer
+# reference HUB_ECO_REFERENCE. HUB_ECO_PHASE=repair puts a spare hold delay cell ahead of each input
+# that metal_eco_timing.tcl listed in HUB_ECO_HOLD, on 6_1_fill.odb. Each phase makes all its checks
+# before its first edit. Both route the nets that they touched and write 6_1_fill.odb, and both
+# fail if any cell was added, removed, moved or resized, or any fill changed.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(HUB_FLOW_DIR)/lib.tcl
+source $::env(HUB_FLOW_DIR)/metal_eco_change.tcl
 
 proc eco_fail {text} {
     puts "FAIL metal_eco: $text"
@@ -85,35 +82,6 @@ if {$phase eq "change"} {
     }
     puts $report "start: the released base ($start_count instances, sha256 $start_sha)"
 }
-
-# The fill cells come out for the router, which never saw them in the flow, and go back
-# afterwards as they were: each with its name, master, place, orientation and status. Placing
-# fill again by filler_placement gave the same sites the RVT flavour where the release has LVT.
-# The global router follows the edits from here on, so that it routes each net whose pins change
-# again.
-set fill_before [dict create]
-foreach inst [$block getInsts] {
-    dict set fill_before [$inst getName] 1
-}
-remove_fillers
-foreach inst [$block getInsts] {
-    dict unset fill_before [$inst getName]
-}
-set fill_count [dict size $fill_before]
-set start_input [open $start_list r]
-set fills {}
-foreach line [split [read $start_input] "\n"] {
-    set fields [split $line "\t"]
-    if {[llength $fields] == 6 && [dict exists $fill_before [lindex $fields 0]]} {
-        lappend fills $fields
-    }
-}
-close $start_input
-if {[llength $fills] != $fill_count} {
-    eco_fail "$fill_count fill cells came out, but the base-layer list holds [llength $fills] of them"
-}
-source $::env(HUB_FLOW_DIR)/global_route.tcl
-global_route -start_incremental
 
 # Spares
 proc eco_island {inst} {
@@ -211,15 +179,28 @@ foreach inst $spares {
     }
 }
 
-# Nearest free spare of a function (and domain, for a flop) within reach of a point
-proc eco_choose {signature domain x y what} {
-    global spares spare_signatures used reach dbu
+# Spare masters with the function of a cell kind
+proc eco_masters_like {kind} {
+    set signature [eco_signature $kind]
+    set masters {}
+    dict for {master spare_signature} $::spare_signatures {
+        if {$signature ne "" && $spare_signature eq $signature} {
+            lappend masters $master
+        }
+    }
+    return $masters
+}
+
+# Nearest free spare of the given masters (and domain, for a flop) within reach of a point
+# Returns {spare distance}, and raises an error when no island holds one within reach. The caller
+# marks the spare as used.
+proc eco_choose {masters domain x y what} {
+    global spares used reach dbu
     set best ""
     set best_distance inf
     set kinds 0
     foreach inst $spares {
-        set master [[$inst getMaster] getName]
-        if {[dict get $spare_signatures $master] ne $signature} continue
+        if {[[$inst getMaster] getName] ni $masters} continue
         incr kinds
         if {[dict exists $used [$inst getName]]} continue
         if {$domain ne "" && [hub_clock_source [[$inst findITerm CLK] getNet]] ne $domain} continue
@@ -231,13 +212,12 @@ proc eco_choose {signature domain x y what} {
         }
     }
     if {!$kinds} {
-        eco_fail "$what needs a cell kind that no island holds, which only a base-layer change can add"
+        error "$what needs a cell kind that no island holds, which only a base-layer change can add"
     }
     if {$best eq "" || $best_distance > $reach} {
-        eco_fail [format "%s needs more spares of its kind%s than the region within %.0f um of %.1f %.1f holds" \
+        error [format "%s needs more spares of its kind%s than the region within %.0f um of %.1f %.1f holds" \
             $what [expr {$domain eq "" ? "" : " on $domain"}] $reach [expr {$x / $dbu}] [expr {$y / $dbu}]]
     }
-    dict set used [$best getName] 1
     return [list $best $best_distance]
 }
 
@@ -252,6 +232,14 @@ proc eco_pin {text} {
         return NULL
     }
     return [$inst findITerm [string range $text [expr {$slash + 1}] end]]
+}
+
+# Name of a pin's driver as the change and the hold list write it: INSTANCE/PIN, or a port's name
+proc eco_pin_name {object} {
+    if {[string match *dbBTerm $object]} {
+        return [$object getName]
+    }
+    return "[[$object getInst] getName]/[[$object getMTerm] getName]"
 }
 
 set touched [dict create]
@@ -279,212 +267,334 @@ proc eco_connect {iterm net} {
     eco_touch $net
 }
 
+# A new net, whose name must be free
+proc eco_new_net {name} {
+    set block [ord::get_db_block]
+    if {[$block findNet $name] ne "NULL"} {
+        eco_fail "net $name exists already"
+    }
+    return [odb::dbNet_create $block $name]
+}
+
+# Database answers for the change's checks (flow/metal_eco_change.tcl)
+proc eco_lookup {what name} {
+    set block [ord::get_db_block]
+    switch -- $what {
+        pins {
+            set pins [dict create]
+            set master [[ord::get_db] findMaster $name]
+            if {$master ne "NULL"} {
+                foreach mterm [$master getMTerms] {
+                    if {[$mterm getSigType] in {POWER GROUND}} continue
+                    dict set pins [$mterm getName] [expr {[$mterm getIoType] eq "OUTPUT" ? "output" : "input"}]
+                }
+            }
+            return $pins
+        }
+        net {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                return ""
+            }
+            set driver [hub_driver $net]
+            return [expr {$driver eq "NULL" ? "-" : [eco_pin_name $driver]}]
+        }
+        pin {
+            set iterm [eco_pin $name]
+            if {$iterm eq "NULL"} {
+                return ""
+            }
+            set direction [expr {[$iterm isInputSignal] ? "input" : ([$iterm isOutputSignal] ? "output" : "other")}]
+            set net [$iterm getNet]
+            return [list $direction [expr {$net eq "NULL" ? "" : [$net getName]}]]
+        }
+        inst {
+            return [expr {[$block findInst $name] ne "NULL"}]
+        }
+    }
+}
+
+# Place of what a new cell joins: an existing net at its placed driver, a moved load at its cell
+proc eco_locate {join} {
+    lassign $join type target
+    if {$type eq "net"} {
+        set net [[ord::get_db_block] findNet $target]
+        if {$net eq "NULL"} {
+            set net [[eco_pin $target] getNet]
+        }
+        set driver [hub_driver $net]
+        if {$driver eq "NULL" || [string match *dbBTerm $driver]} {
+            return ""
+        }
+        set inst [$driver getInst]
+    } else {
+        set inst [[eco_pin $target] getInst]
+    }
+    return [expr {[$inst isPlaced] ? [eco_centre $inst] : ""}]
+}
+
+proc eco_map_cell {name x y} {
+    global change mapped spare_of used
+    set cell [dict get $change cells $name]
+    set kind [dict get $cell kind]
+    lassign [eco_choose [eco_masters_like $kind] [dict get $cell domain] $x $y "new cell $name ($kind)"] \
+        spare distance
+    dict set used [$spare getName] 1
+    dict set spare_of $name $spare
+    lappend mapped [list $name $kind $spare $distance]
+    return [eco_centre $spare]
+}
+
 set mapped {}
 if {$phase eq "change"} {
-    # Patch
+    # Change
     if {![info exists ::env(HUB_ECO_CHANGE)] || ![file exists $::env(HUB_ECO_CHANGE)]} {
         eco_fail "no change (HUB_ECO_CHANGE)"
     }
-    set input [open $::env(HUB_ECO_CHANGE) r]
-    set cells [dict create]
-    set connects {}
-    set moves {}
-    set line_number 0
-    foreach line [split [read $input] "\n"] {
-        incr line_number
-        set line [string trim [regsub {#.*$} $line ""]]
-        if {$line eq ""} continue
-        set words [regexp -all -inline {\S+} $line]
-        switch -- [lindex $words 0] {
-            cell {
-                if {[llength $words] ni {3 4}} {
-                    eco_fail "line $line_number of the change does not parse: $line"
-                }
-                lassign $words - name kind domain
-                if {[$db findMaster $kind] eq "NULL"} {
-                    eco_fail "line $line_number: $kind is no cell of the kit"
-                }
-                dict set cells $name [list $kind $domain]
-            }
-            connect {
-                if {[llength $words] != 3} {
-                    eco_fail "line $line_number of the change does not parse: $line"
-                }
-                lappend connects [lrange $words 1 2]
-            }
-            move {
-                if {[llength $words] != 3} {
-                    eco_fail "line $line_number of the change does not parse: $line"
-                }
-                lappend moves [lrange $words 1 2]
-            }
-            resize - add - remove - place - swap {
-                eco_fail "line $line_number asks for '[lindex $words 0]', which changes the base layers"
-            }
-            default {
-                eco_fail "line $line_number of the change does not parse: $line"
-            }
-        }
-    }
-    close $input
-    if {![dict size $cells]} {
-        eco_fail "the change adds no cell"
-    }
-
-    # Nets that each new cell's pins join, and the point that they centre on
-    set targets [dict create]
-    foreach entry $connects {
-        lassign $entry pin target
-        lassign [split $pin /] name pin_name
-        if {![dict exists $cells $name]} {
-            eco_fail "connect names no new cell: $pin"
-        }
-        set net [$block findNet $target]
-        if {$net eq "NULL"} {
-            set iterm [eco_pin $target]
-            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-                eco_fail "connect target $target is neither a net nor a connected pin"
-            }
-            set net [$iterm getNet]
-        }
-        dict lappend targets $name [list $pin_name $net]
-    }
-    set loads [dict create]
-    foreach entry $moves {
-        lassign $entry load source
-        set iterm [eco_pin $load]
-        if {$iterm eq "NULL" || ![$iterm isInputSignal]} {
-            eco_fail "move names no input pin: $load"
-        }
-        lassign [split $source /] name pin_name
-        if {![dict exists $cells $name]} {
-            eco_fail "move names no new cell: $source"
-        }
-        dict lappend loads $name [list $iterm $pin_name]
+    if {[catch {eco_change_read $::env(HUB_ECO_CHANGE) eco_lookup} change]} {
+        eco_fail $change
     }
 
     # Mapping
-    # Each new cell takes the nearest free spare of its function to the pins that it joins. Every
-    # input but a flop's clock and scan pins must be connected, so that no spare input stays tied.
-    dict for {name fields} $cells {
-        lassign $fields kind domain
-        set signature [eco_signature $kind]
-        set sequential [regexp {^S?DFF?[HL]} $kind]
-        if {$sequential && $domain ni {clk_core clk_reg}} {
-            eco_fail "new flop $name names no clock domain (clk_core or clk_reg)"
-        }
-        set sum_x 0.0
-        set sum_y 0.0
-        set count 0
-        set points {}
-        if {[dict exists $targets $name]} {
-            foreach entry [dict get $targets $name] {
-                set driver [hub_driver [lindex $entry 1]]
-                if {$driver ne "NULL" && [string match *dbITerm $driver]} {
-                    lappend points [eco_centre [$driver getInst]]
-                }
-            }
-        }
-        if {[dict exists $loads $name]} {
-            foreach entry [dict get $loads $name] {
-                lappend points [eco_centre [[lindex $entry 0] getInst]]
-            }
-        }
-        foreach point $points {
-            set sum_x [expr {$sum_x + [lindex $point 0]}]
-            set sum_y [expr {$sum_y + [lindex $point 1]}]
-            incr count
-        }
-        if {!$count} {
-            eco_fail "new cell $name joins no placed pin"
-        }
-        lassign [eco_choose $signature [expr {$sequential ? $domain : ""}] [expr {$sum_x / $count}] \
-            [expr {$sum_y / $count}] "new cell $name ($kind)"] spare distance
-        lappend mapped [list $name $kind $spare $distance]
-        set connected {}
-        if {[dict exists $targets $name]} {
-            foreach entry [dict get $targets $name] {
-                lappend connected [lindex $entry 0]
-            }
-        }
-        foreach iterm [$spare getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set pin [[$iterm getMTerm] getName]
-            if {$sequential && $pin in {CLK SE SI}} continue
-            if {$pin ni $connected} {
-                eco_fail "new cell $name leaves its input $pin unconnected"
-            }
+    # In rounds, so that a new cell maps after the cells that it joins (flow/metal_eco_change.tcl).
+    set spare_of [dict create]
+    if {[catch {eco_change_map $change eco_locate eco_map_cell} order]} {
+        eco_fail $order
+    }
+    foreach entry $order spare_entry $mapped {
+        lassign $entry name round
+        lassign $spare_entry - kind spare distance
+        lassign [eco_centre $spare] spare_x spare_y
+        puts $report [format "mapped: %s (%s) on %s (%s) at %.1f %.1f um, %.1f um from its pins, round %d" $name \
+            $kind [$spare getName] [[$spare getMaster] getName] [expr {$spare_x / $dbu}] [expr {$spare_y / $dbu}] \
+            $distance $round]
+    }
+
+    # Nets of the new outputs
+    # A spare flop's output carries its scan chain already, so its loads join that net.
+    set output_nets [dict create]
+    dict for {pin name} [dict get $change output_nets] {
+        lassign [eco_change_split $pin] cell_name pin_name
+        set spare [dict get $spare_of $cell_name]
+        set net [[$spare findITerm $pin_name] getNet]
+        if {$net ne "NULL"} {
+            dict set output_nets $pin [list existing $net]
+            puts $report "net: $pin drives [$net getName], the scan net of [$spare getName], in place of $name"
+        } elseif {[$block findNet $name] ne "NULL"} {
+            eco_fail "the output $pin needs the net $name, which exists already"
+        } else {
+            dict set output_nets $pin [list new $name]
         }
     }
 
-    # Rewiring
-    foreach entry $mapped {
-        lassign $entry name kind spare distance
-        if {[dict exists $targets $name]} {
-            foreach target [dict get $targets $name] {
-                lassign $target pin_name net
-                set iterm [$spare findITerm $pin_name]
-                if {$iterm eq "NULL"} {
-                    eco_fail "spare [$spare getName] has no pin $pin_name"
-                }
-                eco_connect $iterm $net
-            }
+    # Existing nets that new inputs join, read before any pin moves
+    set input_nets [dict create]
+    dict for {pin entry} [dict get $change inputs] {
+        lassign [dict get $entry source] type target
+        if {$type ne "existing"} continue
+        set net [$block findNet $target]
+        if {$net eq "NULL"} {
+            set net [[eco_pin $target] getNet]
         }
-        if {[dict exists $loads $name]} {
-            foreach load [dict get $loads $name] {
-                lassign $load iterm pin_name
-                set output [$spare findITerm $pin_name]
-                if {$output eq "NULL" || ![$output isOutputSignal]} {
-                    eco_fail "spare [$spare getName] has no output $pin_name"
-                }
-                set net [$output getNet]
-                if {$net eq "NULL"} {
-                    set net [odb::dbNet_create $block eco_${name}_$pin_name]
-                    $output connect $net
-                }
-                eco_connect $iterm $net
-            }
-        }
-        if {[$spare isDoNotTouch]} {
-            $spare setDoNotTouch 0
-        }
-        lassign [eco_centre $spare] spare_x spare_y
-        puts $report [format "mapped: %s (%s) on %s (%s) at %.1f %.1f um, %.1f um from its pins" $name $kind \
-            [$spare getName] [[$spare getMaster] getName] [expr {$spare_x / $dbu}] [expr {$spare_y / $dbu}] $distance]
+        dict set input_nets $pin $net
     }
 } else {
-    # Hold repair
-    # Each listed input takes the nearest free hold delay cell, the slower kind first.
+    # Hold list
+    # metal_eco_timing.tcl writes, for each input under the margin at FF, its hold slack at FF and
+    # setup slack at SS, each delay kind's delay at SS ahead of it, and the inputs on its short path
+    # with their setup slack at SS, from the input backwards.
     if {![info exists ::env(HUB_ECO_HOLD)] || ![file exists $::env(HUB_ECO_HOLD)]} {
         eco_fail "no hold list (HUB_ECO_HOLD)"
     }
     set input [open $::env(HUB_ECO_HOLD) r]
-    set pins [regexp -all -inline {\S+} [read $input]]
+    set holds [dict create]
+    set line_number 0
+    foreach line [split [read $input] "\n"] {
+        incr line_number
+        if {[string trim $line] eq "" || [string match #* $line]} continue
+        set fields [split $line "\t"]
+        set pin [lindex $fields 1]
+        switch -- [lindex $fields 0]/[llength $fields] {
+            hold/4 {
+                if {[dict exists $holds $pin]} {
+                    eco_fail "hold list line $line_number: $pin is listed twice"
+                }
+                dict set holds $pin [dict create hold [lindex $fields 2] setup [lindex $fields 3] delays {} \
+                    branches {}]
+            }
+            delay/4 - branch/5 {
+                if {![dict exists $holds $pin]} {
+                    eco_fail "hold list line $line_number: $pin has no hold line before it"
+                }
+                if {[lindex $fields 0] eq "delay"} {
+                    dict set holds $pin delays [lindex $fields 2] [lindex $fields 3]
+                } else {
+                    dict set holds $pin branches [concat [dict get $holds $pin branches] [list [lrange $fields 2 4]]]
+                }
+            }
+            default {
+                eco_fail "hold list line $line_number does not parse: $line"
+            }
+        }
+    }
     close $input
-    set number 0
-    foreach text $pins {
-        set iterm [eco_pin $text]
-        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-            eco_fail "hold list: no connected pin $text"
+
+    # Hold repair
+    # Delay cells by master, slowest first. One goes ahead of the input where the input's setup
+    # slack at SS affords its delay, or else ahead of the nearest input on the short path that
+    # affords it, on a new net from that input's driver, so that the pin's longer paths keep
+    # their time. The wire out to the spare costs 1.1 ps for each micron at SS on top, the x1
+    # driver's figure of the spares' timing reserve (0.173 fF/um at 6.4 ps/fF).
+    set delay_kinds {HB3xp67 HB1xp67 BUFx2}
+    set wire_cost 1.1
+    set plans {}
+    set delayed_loads [dict create]
+    dict for {pin entry} $holds {
+        set iterm [eco_pin $pin]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || ![$iterm isInputSignal]} {
+            eco_fail "hold list: no connected input $pin"
         }
-        lassign [eco_centre [$iterm getInst]] x y
-        set spare ""
-        foreach kind {HB3xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_L} {
-            if {[catch {eco_choose [eco_signature $kind] "" $x $y "hold delay at $text"} choice]} continue
-            lassign $choice spare distance
-            break
+        set places [list [list $pin "" [dict get $entry setup]]]
+        foreach branch [dict get $entry branches] {
+            lassign $branch driver load setup
+            set load_iterm [eco_pin $load]
+            if {$load_iterm eq "NULL" || [$load_iterm getNet] eq "NULL"} {
+                eco_fail "hold list: the branch input $load of $pin is no connected pin"
+            }
+            set found [hub_driver [$load_iterm getNet]]
+            if {$found eq "NULL" || [eco_pin_name $found] ne $driver} {
+                eco_fail "hold list: $driver no longer drives the branch input $load of $pin"
+            }
+            lappend places [list $load $driver $setup]
         }
+        set choice ""
+        foreach kind $delay_kinds {
+            set masters [lsort [lsearch -all -inline -glob [dict keys $spare_signatures] ${kind}_ASAP7_75t_*]]
+            if {![dict exists $entry delays $kind]} {
+                eco_fail "hold list: no delay of $kind at SS ahead of $pin"
+            }
+            set delay [dict get $entry delays $kind]
+            foreach place $places {
+                lassign $place load driver setup
+                if {[dict exists $delayed_loads $load]} {
+                    set choice [list $load $driver $setup "" 0.0 0.0]
+                    break
+                }
+                lassign [eco_centre [[eco_pin $load] getInst]] x y
+                if {[catch {eco_choose $masters "" $x $y "hold delay at $load"} found]} continue
+                lassign $found spare distance
+                set cost [expr {$delay + $wire_cost * $distance}]
+                if {$setup eq "inf" || $setup >= $cost} {
+                    set choice [list $load $driver $setup $spare $distance $cost]
+                    break
+                }
+            }
+            if {$choice ne ""} break
+        }
+        if {$choice eq ""} {
+            eco_fail [format "hold at %s (%.1f ps at FF): no free delay cell within reach whose delay at SS its\
+ setup slack (%s ps), or a branch's on its short path, affords" $pin [dict get $entry hold] [dict get $entry setup]]
+        }
+        lassign $choice load driver setup spare distance cost
         if {$spare eq ""} {
-            eco_fail "hold delay at $text needs a spare delay cell that no island within reach holds"
+            puts $report "hold: $pin shares the delay ahead of $load"
+            continue
         }
-        set net [$iterm getNet]
-        eco_connect [$spare findITerm A] $net
-        set delayed [odb::dbNet_create $block eco_hold_[incr number]]
+        dict set used [$spare getName] 1
+        dict set delayed_loads $load 1
+        lappend plans [list $pin {*}$choice]
+        set where [expr {$driver eq "" ? "ahead of the input" : "on the branch from $driver to $load"}]
+        puts $report [format "hold: %s (%.1f ps at FF, setup %s ps at SS) behind %s (%s), %.1f um away, %s\
+ (setup %s ps at SS against %.1f ps)" $pin [dict get $entry hold] [dict get $entry setup] [$spare getName] \
+            [[$spare getMaster] getName] $distance $where $setup $cost]
+    }
+}
+
+# The plan stays in the report when the route stops.
+flush $report
+
+# The fill cells come out for the router, which never saw them in the flow, and go back
+# afterwards as they were: each with its name, master, place, orientation and status. Placing
+# fill again by filler_placement gave the same sites the RVT flavour where the release has LVT.
+# The global router follows the edits from here on, so that it routes each net whose pins change
+# again.
+set fill_before [dict create]
+foreach inst [$block getInsts] {
+    dict set fill_before [$inst getName] 1
+}
+remove_fillers
+foreach inst [$block getInsts] {
+    dict unset fill_before [$inst getName]
+}
+set fill_count [dict size $fill_before]
+set start_input [open $start_list r]
+set fills {}
+foreach line [split [read $start_input] "\n"] {
+    set fields [split $line "\t"]
+    if {[llength $fields] == 6 && [dict exists $fill_before [lindex $fields 0]]} {
+        lappend fills $fields
+    }
+}
+close $start_input
+if {[llength $fills] != $fill_count} {
+    eco_fail "$fill_count fill cells came out, but the base-layer list holds [llength $fills] of them"
+}
+source $::env(HUB_FLOW_DIR)/global_route.tcl
+global_route -start_incremental
+
+
+if {$phase eq "change"} {
+    # Rewiring
+    foreach entry $mapped {
+        set spare [lindex $entry 2]
+        if {[$spare isDoNotTouch]} {
+            $spare setDoNotTouch 0
+        }
+    }
+    set nets [dict create]
+    dict for {pin entry} $output_nets {
+        lassign $entry type net
+        if {$type eq "new"} {
+            lassign [eco_change_split $pin] cell_name pin_name
+            set net [eco_new_net $net]
+            [[dict get $spare_of $cell_name] findITerm $pin_name] connect $net
+            eco_touch $net
+        }
+        dict set nets $pin $net
+    }
+    dict for {pin entry} [dict get $change inputs] {
+        lassign [eco_change_split $pin] cell_name pin_name
+        lassign [dict get $entry source] type target
+        switch -- $type {
+            existing { set net [dict get $input_nets $pin] }
+            new { set net [dict get $nets $target] }
+            net { set net [dict get $nets [dict get $change nets $target driver]] }
+        }
+        eco_connect [[dict get $spare_of $cell_name] findITerm $pin_name] $net
+    }
+    dict for {load entry} [dict get $change moves] {
+        lassign [dict get $entry source] type target
+        if {$type eq "net"} {
+            set target [dict get $change nets $target driver]
+        }
+        eco_connect [eco_pin $load] [dict get $nets $target]
+    }
+    dict for {name net} [dict get $change nets] {
+        set output [dict get $nets [dict get $net driver]]
+        puts $report "net: $name ([$output getName]) from [dict get $net driver] to [join [dict get $net loads] {, }]"
+    }
+} else {
+    # Delay cells
+    set number 0
+    foreach plan $plans {
+        lassign $plan pin load driver setup spare distance cost
+        set load_iterm [eco_pin $load]
+        eco_connect [$spare findITerm A] [$load_iterm getNet]
+        while {[$block findNet eco_hold_[incr number]] ne "NULL"} {}
+        set delayed [eco_new_net eco_hold_$number]
         [$spare findITerm Y] connect $delayed
-        eco_connect $iterm $delayed
-        $spare setDoNotTouch 0
+        eco_connect $load_iterm $delayed
         lappend mapped [list hold$number [[$spare getMaster] getName] $spare $distance]
-        puts $report [format "hold: %s behind %s, %.1f um away" $text [$spare getName] $distance]
     }
 }
 
@@ -498,52 +608,84 @@ dict for {name net} $touched {
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_${phase}_congestion.rpt
 # On a routed block the router can stop with DRT-1231 at a pin of a net that the change did not
 # touch, whose kept wires leave the pin without an access point. That net then loses its wires
-# too and the route runs again, at most four times; any other stop fails the stage.
-for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_${phase}_drc.rpt \
-        -droute_end_iter 64 -verbose 1} message]
-    set text [utl::teeStringEnd]
-    if {!$failed} break
-    if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin_text]} {
-        eco_fail "detailed_route stopped: $message"
+# too and the route runs again, up to six routes in all; any other stop fails the stage.
+set attempt 0
+proc eco_detailed_route {} {
+    global attempt report phase
+    while {1} {
+        incr attempt
+        utl::teeStringBegin
+        set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_${phase}_drc.rpt \
+            -droute_end_iter 64 -verbose 1} message]
+        set text [utl::teeStringEnd]
+        if {!$failed} break
+        if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin_text]} {
+            eco_fail "detailed_route stopped: $message"
+        }
+        if {$attempt >= 6} {
+            eco_fail "detailed_route stopped with DRT-1231 in $attempt attempts, the last at $pin_text"
+        }
+        set iterm [eco_pin $pin_text]
+        if {$iterm eq "NULL"} {
+            set iterm [eco_pin [string map {\\ ""} $pin_text]]
+        }
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            eco_fail "detailed_route stopped with DRT-1231 at $pin_text, a pin that names no net here"
+        }
+        set net [$iterm getNet]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        eco_touch $net
+        puts $report "detailed route, attempt $attempt: DRT-1231 at $pin_text, so net [$net getName] loses its wires too"
+        puts "metal_eco: attempt $attempt stopped with DRT-1231 at $pin_text; net [$net getName] loses its wires"
     }
-    if {$attempt >= 4} {
-        eco_fail "detailed_route stopped with DRT-1231 in $attempt attempts, the last at $pin_text"
-    }
-    set iterm [eco_pin $pin_text]
-    if {$iterm eq "NULL"} {
-        set iterm [eco_pin [string map {\\ ""} $pin_text]]
-    }
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-        eco_fail "detailed_route stopped with DRT-1231 at $pin_text, a pin that names no net here"
-    }
-    set net [$iterm getNet]
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-    eco_touch $net
-    puts $report "detailed route, attempt $attempt: DRT-1231 at $pin_text, so net [$net getName] loses its wires too"
-    puts "metal_eco: attempt $attempt stopped with DRT-1231 at $pin_text; net [$net getName] loses its wires"
 }
-puts $report "detailed route: [expr {$attempt}] attempt(s)"
+eco_detailed_route
 
 # Markers that the router leaves
 # On a reloaded routed block the router keeps the wires of every untouched net and marks spacing
-# that it can't mend there. A marker on a touched net or on a used spare fails the stage; the
-# others are counted and left to sign-off's DRC on the GDS, which judges the kit's rules.
+# that it can't mend there. A marker on a touched net or on a used spare sends every net that it
+# names back to the router without its wires, untouched ones too, at most twice; one that stays
+# fails the stage. The others are counted and left to sign-off's DRC on the GDS, which judges the
+# kit's rules.
 source $::env(HUB_FLOW_DIR)/eco_markers.tcl
 set spare_names {}
 foreach entry $mapped {
     lappend spare_names [[lindex $entry 2] getName]
 }
-if {[catch {eco_markers $::env(REPORTS_DIR)/eco_${phase}_drc.rpt [dict keys $touched] $spare_names} markers]} {
-    eco_fail $markers
+for {set marker_round 0} {1} {incr marker_round} {
+    if {[catch {eco_markers $::env(REPORTS_DIR)/eco_${phase}_drc.rpt [dict keys $touched] $spare_names} markers]} {
+        eco_fail $markers
+    }
+    lassign $markers own_markers other_markers other_nets
+    if {![llength $own_markers]} break
+    if {$marker_round >= 2} {
+        eco_fail "the router left [llength $own_markers] markers on the change's nets or spares after\
+ $marker_round rounds: [lrange $own_markers 0 4]"
+    }
+    set rerouted {}
+    foreach marker $own_markers {
+        foreach name [lindex $marker 1] {
+            set net [$block findNet $name]
+            if {$net eq "NULL" || [$net isSpecial] || $name in $rerouted} continue
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            eco_touch $net
+            lappend rerouted $name
+        }
+    }
+    if {![llength $rerouted]} {
+        eco_fail "the router left [llength $own_markers] markers on the change's spares that name no net:\
+ [lrange $own_markers 0 4]"
+    }
+    puts $report "markers, round [expr {$marker_round + 1}]: [llength $own_markers] on the change's nets or\
+ spares, so [join $rerouted {, }] lose their wires and are routed again"
+    puts "metal_eco: [llength $own_markers] markers on the change; [llength $rerouted] nets routed again"
+    eco_detailed_route
 }
-lassign $markers own_markers other_markers other_nets
-if {[llength $own_markers]} {
-    eco_fail "the router left [llength $own_markers] markers on the change's nets or spares: [lrange $own_markers 0 4]"
-}
+puts $report "detailed route: $attempt attempt(s)"
 set ndr_markers 0
 foreach marker $other_markers {
     foreach name [lindex $marker 1] {

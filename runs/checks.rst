@@ -256,3 +256,95 @@ The wire check now reads every shape of every wire.
        report are errors (``eco_markers: line 4 of ... does not parse``);
        the cut copy gives ``FAIL eco_markers: a used cell's marker is the
        change's own (1 of 4)`` and ``eco_markers test: 1 failed``, exit 1
+   * - ``flow/metal_eco_change.tcl``, the change's lines and mapping
+       order (``make eco-stage-test``, tests/eco_stage/test.tcl)
+     - 31 changes written by the test against a stand-in block of five
+       cells, each with one fault: a declared net without a driver, with
+       two drivers and without a load; an output onto an existing net, onto
+       an existing cell's output and onto another new cell's output; an
+       input left open; a pin that the cell kind lacks, in a connect, as a
+       target and in a move; a ring of new cells that joins no placed pin;
+       an input moved twice; and the older faults (a kind that the kit
+       lacks, a ``resize``). Then
+       a copy of ``metal_eco_change.tcl`` with its second-driver check cut
+       out
+     - each change fails with its line named, for instance ``line 7: new
+       net eco_x gets a second driver, two/Y, after one/Y (line 6)``; the
+       cut copy gives ``FAIL eco_stage: a declared net with two drivers
+       fails`` and ``eco_stage test: 1 failed``, exit 1
+   * - ``flow/metal_eco.tcl``, the change's checks on the block
+     - scratch copies of the rebuilt release 1.2 database as the start,
+       with seven changes: two inverters that both drive ``eco_chain``; a
+       declared net without a driver; one without a load; an inverter
+       output onto ``_47109_/Y``; a NAND2 with its B input open; a target
+       ``chain_a/Z``; two inverters that join only each other. Then the
+       dry run's result (eco-1, whose base layers are the release's) as the
+       start, with a new inverter ``chain_b`` whose output net would be
+       ``eco_chain_b_Y``, and with a declared net ``eco_chain``
+     - ``line 7: new net eco_chain gets a second driver, chain_b/Y, after
+       chain_a/Y (line 6)``; ``line 2: new net eco_chain has no driver``;
+       ``line 2: new net eco_chain has no load``; ``line 3: connect puts the
+       output chain_a/Y onto the existing net of _47109_/Y, which
+       _47109_/Y drives``; ``line 1: new cell gate leaves its input B
+       unconnected``; ``line 4: new cell chain_a (INVx1_ASAP7_75t_R) has
+       no pin Z``; ``new cells ring_a, ring_b join no placed pin, directly
+       or through other new cells``; ``the output chain_b/Y needs the net
+       eco_chain_b_Y, which exists already``; ``line 2: new net eco_chain
+       already exists in the block``. Each exits 1 before the fill comes out
+   * - ``flow/metal_eco.tcl``, the repair phase's hold list
+     - on the same copy: a hold list with one line in spaces instead of
+       tabs; a branch of ``wdata_in[26]`` of the first map macro that names
+       ``_59376_/Y`` as the driver of ``_59379_/A2``; a list whose branches
+       of that pin have 26.4 and 30.0 ps of setup slack at SS, against 39.8
+       to 94.6 ps of delay
+     - ``FAIL metal_eco: hold list line 2 does not parse``; ``hold list:
+       _59376_/Y no longer drives the branch input _59379_/A2 of
+       ...wdata_in[26]``; ``hold at ...wdata_in[26] (6.9 ps at FF): no free
+       delay cell within reach whose delay at SS its setup slack (26.4 ps),
+       or a branch's on its short path, affords``, exit 1 in every case.
+       On the stand-in block below, lists with a pin twice, a delay line
+       before its pin's hold line, no HB1xp67 delay for a pin that the
+       HB3xp67 does not suit, and a pin that does not exist give ``hold list
+       line 2: u_c/A is listed twice``, ``... has no hold line before it``,
+       ``hold list: no delay of HB1xp67 at SS ahead of u_c/A`` and ``hold
+       list: no connected input u_z/A``
+   * - ``flow/metal_eco_timing.tcl``
+     - a scratch stand-in block of 19 cells with its own SDC and SPEF: an
+       output port under a 100 ps margin; the slow session without the
+       fast session's list; a session with both corners; the final step
+       with inputs under a 10 ps margin; a margin of ``5ps``
+     - ``FAIL metal_eco: hold at the port y2 can't take a spare delay
+       cell``; ``... eco_hold_first_fast.tsv is missing or older than the
+       parasitics; the fast session runs first``; ``HUB_ECO_CORNER is
+       'fast' and CORNERS 'slow fast', not fast or slow alone``; ``3 inputs
+       still miss the hold margin of 10 ps at FF after the repair``; ``the
+       hold margin '5ps' is no number``, exit 1 in every case. A setup miss
+       at SS was not tried
+   * - ``scripts/map_write_timing.tcl``
+     - its first version, with a bracket missing in the pin filter, on the
+       rebuilt base; a SPEF path that does not exist; a session asked for
+       the corner ``TT``
+     - ``FAIL map_write_timing: the FF session failed, see
+       .../base_map_write.txt.FF.log`` (and the SS session), exit 1; ``FAIL
+       map_write_timing: HUB_SPEF: /nonexistent/6_final.spef is missing``;
+       ``HUB_CORNER is 'TT', not SS or FF``, exit 1
+   * - ``scripts/eco_nets.py check``
+     - map-saturation's bindings with ``entry_n[3]`` bound to the QN net of
+       ``map_entry_q[4]``, and ``irq_next``'s moved pin named as the D pin
+       of ``reg_rdata[5]``, on route-16's final netlist
+     - ``MISMATCH entry_n[3]: net _02835_ differs from
+       ~q("u_propagate.map_entry_q[3]") in 2072 of 4096 patterns``;
+       ``MISMATCH irq_next: ... is on _10853_, not on the net of
+       irq_next_old, _14099_``; ``FAIL eco_nets: 2 of 42 bindings do not
+       hold``, exit 1
+   * - ``scripts/eco_change.py``
+     - the bindings without the load line of ``read_next_5``; the bindings
+       with ``serve_read`` left unbound (``?``)
+     - ``FAIL eco_change: output read_next_5 moves no pin``; ``FAIL
+       eco_change: ... binds no net: bind serve_read ? serve_read``, exit 1
+       in both
+   * - ``make eco-change ECO_CHANGE_CHECK=1``
+     - a working copy of eco/map-saturation/change.eco with one cell's kind
+       changed from INVx1 to INVx2
+     - ``eco-change: FAILED: eco/map-saturation/change.eco differs from its
+       generator``, exit 2
