@@ -90,3 +90,20 @@ eco-signoff:
 	$(MAKE) --no-print-directory eco-change ECO_CHANGE_CHECK=1
 	$(MAKE) --no-print-directory eco-layout
 	$(MAKE) --no-print-directory eco-checks
+
+# Driver, loads and slack at SS and FF of every released net that the change taps, on a database
+# and its parasitics (by default the release's; TAP_ODB and TAP_SPEF for the ECO's), one corner a
+# session
+TAP_ODB ?= $(FLOW_RESULTS)/6_final.odb
+TAP_SPEF ?= $(FLOW_RESULTS)/6_final.spef
+TAP_REPORT ?= build/eco/$(ECO_PATCH)-taps/base
+.PHONY: eco-taps
+eco-taps:
+	@mkdir -p $(dir $(TAP_REPORT))
+	awk '$$1 == "bind" { net = $$3; sub(/^~/, "", net); sub(/^\\/, "", net); print net }' \
+		eco/$(ECO_PATCH)/bindings.txt | sort -u > $(TAP_REPORT)_nets.txt
+	@status=0; for corner in SS FF; do \
+		HUB_FLOW_DIR=flow HUB_CHECK_ODB=$(TAP_ODB) HUB_SPEF=$(TAP_SPEF) HUB_CORNER=$$corner \
+		HUB_NETS=$(TAP_REPORT)_nets.txt HUB_REPORT=$(TAP_REPORT)_$$corner.tsv FLOW_HOME=$(FLOW_HOME) \
+		timeout 1800 openroad -exit -no_splash -threads 2 scripts/tap_timing.tcl < /dev/null || status=1; \
+	done; exit $$status

@@ -120,3 +120,11 @@ reason = "the command is held while its request is high and captured on the sync
 scheme = "qualified"
 from = ["u_ctrl.status_snapshot_q"]
 reason = "the status snapshot is held while its request is high and captured on the synchronized request"
+
+# Release 1.3: the snapshot's saturation bit (mailbox payload bit 25) sits in the spare flop that the
+# stage maps it to on release 1.2's base, the same on every rebuild. It keeps its scan net, so the
+# RTL register's name matches nothing in the layout.
+[[crossing]]
+scheme = "qualified"
+from = ["spare_c04_01_sdfhx1"]
+reason = "the snapshot's saturation bit is held while the status request is high and captured on the synchronized request"

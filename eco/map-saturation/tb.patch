@@ -20,7 +20,7 @@ diff -ru a/tb/hub_tb.sv b/tb/hub_tb.sv
          beats_checked++;
          last_progress_cycle = core_cycle;
          output_beat++;
-@@ -825,6 +828,110 @@
+@@ -825,6 +828,117 @@
              register_known[i] = 1'b0;
      end
  
@@ -29,6 +29,8 @@ diff -ru a/tb/hub_tb.sv b/tb/hub_tb.sv
 +    // A beat's event reaches the pending flag before the beat moves on m_axis, and a capture
 +    // of the mailbox follows within 12 cycles of clk_reg. One more cycle covers the read.
 +    localparam realtime MAP_CAPTURE_TIME = (STATUS_DELAY + 1) * REG_PERIOD;
++    // second capture after a register reset ends, at most this many cycles of clk_reg after it
++    localparam int MAP_SECOND_CAPTURE = 24;
 +    localparam int MAP_UNKNOWN = 2;
 +
 +    bit      map_ceiling_beat [MAX_BEATS];
@@ -109,15 +111,20 @@ diff -ru a/tb/hub_tb.sv b/tb/hub_tb.sv
 +        end
 +    end
 +
-+    // Events during a register reset, and up to the first capture after it, are not reported.
++    // A register reset loses the events in the snapshot that the first capture after it takes,
++    // and the bench cannot tell which those are. Those after it wait in the pending flag and are
++    // reported by the second capture after the reset ends.
 +    always @(negedge rst_reg_n) begin
 +        map_clear_from = $realtime;
 +        map_clear_until_cycle = 64'h7fff_ffff_ffff_ffff;
 +        map_event_time = -1.0;
 +    end
 +
-+    always @(posedge rst_reg_n)
++    always @(posedge rst_reg_n) begin
 +        map_clear_until_cycle = core_cycle + longint'($ceil((STATUS_DELAY + 3) * REG_PERIOD / core_period));
++        if (map_raise_until > map_clear_from && $realtime + (MAP_SECOND_CAPTURE + 3) * REG_PERIOD > map_raise_until)
++            map_raise_until = $realtime + (MAP_SECOND_CAPTURE + 3) * REG_PERIOD;
++    end
 +
 +    // A core reset loses the events not yet captured, and one captured just before it acts
 +    // still raises the bit.
@@ -131,7 +138,7 @@ diff -ru a/tb/hub_tb.sv b/tb/hub_tb.sv
      // Register port access
  
      task automatic reg_access(input bit write, input logic [9:0] address, input logic [31:0] data,
-@@ -918,10 +1025,16 @@
+@@ -918,10 +1032,16 @@
  
      task automatic irq_expect(input logic [31:0] must_set, input logic [31:0] must_clear, input string what);
          logic [31:0] value;
@@ -149,7 +156,7 @@ diff -ru a/tb/hub_tb.sv b/tb/hub_tb.sv
              fail($sformatf("%s: IRQ_STATUS 0x%02h, expected bits 0x%02h set and 0x%02h clear",
                             what, value, must_set, must_clear));
      endtask
-@@ -1792,7 +1905,8 @@
+@@ -1792,7 +1912,8 @@
          bit          after_reset;
          logic [9:0]  writable [6] = '{ADDR_IRQ_ENABLE, ADDR_LAMBDA, ADDR_KEEP_THRESHOLD, ADDR_GEOMETRY,
                                        ADDR_JOB, ADDR_REF_DISTANCE};
@@ -159,7 +166,7 @@ diff -ru a/tb/hub_tb.sv b/tb/hub_tb.sv
          logic [31:0] patterns [4] = '{32'hffff_ffff, 32'ha5a5_a5a5, 32'h5a5a_5a5a, 32'h0000_0000};
          int          widths [6] = '{3, 0, 1, 130, 254, 255};
          int          heights [3] = '{0, 129, 255};
-@@ -1932,10 +2046,400 @@
+@@ -1932,10 +2053,415 @@
          final_checks(32'h0, IRQ_ALL & ~(32'h1 << IRQ_JOB_DONE));
      endtask
  
@@ -474,12 +481,16 @@ diff -ru a/tb/hub_tb.sv b/tb/hub_tb.sv
 +    endtask
 +
 +    // Register reset alone while rows 0 and 1 leave, with the last row's records held back.
-+    // Their events fall in the reset, and the first capture after it raises no event.
++    // Their events may fall in the snapshot that the first capture after the reset takes and
++    // loses. The held rows leave later in the reset, after that snapshot, and the job completes
++    // there too, so the second capture after the reset raises map_saturated and job_done at once.
 +    task automatic map_reg_reset();
 +        string        what = "register reset with a saturating job running";
 +        int           width = job_width(MAP_REG_RESET);
 +        int           drained = (job_height(MAP_REG_RESET) - 2) * width;
 +        int           beats_at_reset;
++        int           since_end;
++        int           set_at = -1;
 +        logic [31:0]  value;
 +        logic [131:0] rest [$];
 +
@@ -498,6 +509,14 @@ diff -ru a/tb/hub_tb.sv b/tb/hub_tb.sv
 +        repeat (2) @(posedge clk_reg);
 +        if (beats_at_reset >= drained)
 +            fail($sformatf("%s: no ceiling beat left the engine during the reset", what));
++
++        // past the last snapshot that the core can load in the reset's first cycles
++        repeat (STATUS_DELAY + 2) @(posedge clk_reg);
++        if (output_job != MAP_REG_RESET || output_beat != drained)
++            fail($sformatf("%s: %0d beats left before the last row's records, expected %0d", what, output_beat, drained));
++        fetch_rest(rest);
++        wait (job_complete[MAP_REG_RESET]);
++        repeat (2) @(posedge clk_reg);
 +        release_reg_reset();
 +
 +        // first clk_reg cycle after the reset ends
@@ -506,23 +525,26 @@ diff -ru a/tb/hub_tb.sv b/tb/hub_tb.sv
 +        if (reg_irq)
 +            fail($sformatf("%s: reg_irq high after the reset cleared IRQ_ENABLE", what));
 +        reg_expect(ADDR_IRQ_ENABLE, 32'h0, {what, ", IRQ_ENABLE back to 0"});
-+        repeat (STATUS_DELAY + 2) @(posedge clk_reg);
-+        if (output_job != MAP_REG_RESET || output_beat != drained)
-+            fail($sformatf("%s: %0d beats left before the last row's records, expected %0d", what, output_beat, drained));
 +
-+        // The run goes on past a failure here, so that the held rows are still checked.
-+        reg_read(ADDR_IRQ_STATUS, value);
-+        if (value[IRQ_MAP_SATURATED] || value[31:6] != 0)
-+            fail_later($sformatf("%s: IRQ_STATUS 0x%02h after the first capture, expected map_saturated clear, since every event fell in the reset",
-+                                 what, value));
++        // The held rows left after the lost snapshot, so the second capture reports their events.
++        do begin
++            reg_read(ADDR_IRQ_STATUS, value);
++            since_end = int'(reg_cycle - reg_reset_end_cycle);
++            if (value[IRQ_MAP_SATURATED] !== value[IRQ_JOB_DONE] || value[31:6] != 0)
++                fail($sformatf("%s: IRQ_STATUS 0x%02h %0d clk_reg cycles after the reset ended, expected map_saturated and job_done to rise together at the second capture",
++                               what, value, since_end));
++            if (value[IRQ_MAP_SATURATED] && set_at < 0)
++                set_at = since_end;
++        end while (since_end <= MAP_SECOND_CAPTURE + 2);
++        if (!value[IRQ_MAP_SATURATED])
++            fail($sformatf("%s: IRQ_STATUS 0x%02h %0d clk_reg cycles after the reset ended, expected map_saturated set by the held rows' events",
++                           what, value, since_end));
 +        reg_write(ADDR_IRQ_ENABLE, irq_enable_value);
-+        fetch_rest(rest);
-+        wait (job_complete[MAP_REG_RESET]);
-+        repeat (STATUS_DELAY + 2) @(posedge clk_reg);
 +        map_expect(1'b1, 1'b0, {what, ", after the held rows left"});
 +        check_irq_pin(what);
-+        $display("CHECK map_saturated %s: %0d ceiling beats during it, clear with its enable from the first cycle after it, set by the rows after",
-+                 what, drained - beats_at_reset);
++        $display("CHECK map_saturated %s: %0d ceiling beats early in it and %0d later, clear with its enable from the first cycle after it, set with job_done by a read %0d clk_reg cycles after it",
++                 what, map_ceiling_beats_from(MAP_REG_RESET, beats_at_reset) - map_ceiling_beats_from(MAP_REG_RESET, drained),
++                 map_ceiling_beats_from(MAP_REG_RESET, drained), set_at);
 +    endtask
 +
 +    task automatic run_map_saturation();
@@ -560,7 +582,7 @@ diff -ru a/tb/hub_tb.sv b/tb/hub_tb.sv
          case (case_name)
              "stalls": begin
                  u_fetch_dma.configure(35, seed);
-@@ -1944,6 +2448,10 @@
+@@ -1944,6 +2470,10 @@
              end
              "saturate": u_write_dma.configure(33, seed);
              "protocol": fill_unused_bits = 1'b1;
@@ -571,7 +593,7 @@ diff -ru a/tb/hub_tb.sv b/tb/hub_tb.sv
              default: u_write_dma.configure(100, seed);
          endcase
          power_up(case_name != "registers");
-@@ -1953,6 +2461,7 @@
+@@ -1953,6 +2483,7 @@
              "reg_reset": run_reg_reset();
              "protocol": run_protocol();
              "registers": run_registers();
