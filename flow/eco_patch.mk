@@ -54,13 +54,15 @@ ECO_VARIANT_RESULTS = $(FLOW_WORK)/results/asap7/hubnerite/$(ECO_PATCH)
 ECO_VARIANT_REPORTS = $(FLOW_WORK)/reports/asap7/hubnerite/$(ECO_PATCH)
 .PHONY: eco-layout eco-signoff eco-checks eco-handoff
 eco-layout:
-	$(MAKE) --no-print-directory metal-eco ECO=$(ECO_PATCH) ECO_CHANGE=eco/$(ECO_PATCH)/change.eco
+	$(MAKE) --no-print-directory metal-eco ECO=$(ECO_PATCH) ECO_CHANGE=eco/$(ECO_PATCH)/change.eco \
+		ECO_AVOID=eco/$(ECO_PATCH)/avoid.txt
 
 # Sign-off of the ECO and every project check on its database. Every part runs, and the target
-# fails if any part failed.
+# fails if any part failed. ECO_SIGNOFF_ARGS=--record renews the ECO's rows of runs/signoff.csv.
+ECO_SIGNOFF_ARGS ?=
 eco-checks:
 	@status=0; \
-	signoff run signoff/hubnerite-$(ECO_PATCH).toml || status=1; \
+	signoff run signoff/hubnerite-$(ECO_PATCH).toml $(ECO_SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory check-slices SLICES_ODB=$(ECO_VARIANT_RESULTS)/6_final.odb \
 		SLICES_TABLE=$(ECO_VARIANT_RESULTS)/slices.tsv || status=1; \
 	$(MAKE) --no-print-directory ci-check CHECK_ODB=$(ECO_VARIANT_RESULTS)/6_final.odb \

@@ -13,6 +13,8 @@ base-reference:
 ECO ?=
 ECO_CHANGE ?= eco/$(ECO).eco
 ECO_REFERENCE ?= runs/release-1.2-base.ref
+# spares that the change leaves aside, a name a line (optional)
+ECO_AVOID ?=
 ECO_BASE ?= $(FLOW_RESULTS)
 ECO_SYNTH ?= $(ECO_BASE)/1_2_yosys.v
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/hubnerite/$(ECO)
@@ -34,6 +36,7 @@ metal-eco:
 	cp $(ECO_BASE)/scan_chains.tsv $(ECO_BASE)/spares.tsv $(ECO_BASE)/slices.tsv $(ECO_RESULTS)/
 	cp $(ECO_SYNTH) $(ECO_RESULTS)/1_2_yosys.v
 	$(ECO_ORFS) run RUN_SCRIPT=flow/metal_eco.tcl HUB_ECO_PHASE=change HUB_ECO_CHANGE=$(abspath $(ECO_CHANGE)) \
+		HUB_ECO_AVOID=$(if $(ECO_AVOID),$(abspath $(ECO_AVOID))) \
 		HUB_ECO_REFERENCE=$(abspath $(ECO_REFERENCE)) $(ECO_FILES) RUN_LOG_NAME_STEM=eco_1_change
 	$(MAKE) --no-print-directory metal-eco-finish ECO=$(ECO)
 

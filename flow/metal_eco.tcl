@@ -179,6 +179,27 @@ foreach inst $spares {
     }
 }
 
+# Spares that a change leaves aside
+# A spare whose pins the router can't reach without a marker, beside the wires that it keeps, is
+# named in the change's avoid list, and the change maps onto other spares.
+if {$phase eq "change" && [info exists ::env(HUB_ECO_AVOID)] && $::env(HUB_ECO_AVOID) ne ""} {
+    if {![file exists $::env(HUB_ECO_AVOID)]} {
+        eco_fail "the avoid list $::env(HUB_ECO_AVOID) is missing"
+    }
+    set input [open $::env(HUB_ECO_AVOID) r]
+    foreach line [split [read $input] "\n"] {
+        set name [string trim [regsub {#.*$} $line ""]]
+        if {$name eq ""} continue
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || [eco_island $inst] eq ""} {
+            eco_fail "the avoid list names $name, which is no spare"
+        }
+        dict set used $name 1
+        puts $report "avoided: $name"
+    }
+    close $input
+}
+
 # Spare masters with the function of a cell kind
 proc eco_masters_like {kind} {
     set signature [eco_signature $kind]
@@ -646,8 +667,8 @@ eco_detailed_route
 # Markers that the router leaves
 # On a reloaded routed block the router keeps the wires of every untouched net and marks spacing
 # that it can't mend there. A marker on a touched net or on a used spare sends every net that it
-# names back to the router without its wires, untouched ones too, at most twice; one that stays
-# fails the stage. The others are counted and left to sign-off's DRC on the GDS, which judges the
+# names back to the router without its wires, untouched ones too, at most twice; markers that stay
+# as they were, or any after the second round, fail the stage. The others are counted and left to sign-off's DRC on the GDS, which judges the
 # kit's rules.
 source $::env(HUB_FLOW_DIR)/eco_markers.tcl
 set spare_names {}
@@ -660,10 +681,11 @@ for {set marker_round 0} {1} {incr marker_round} {
     }
     lassign $markers own_markers other_markers other_nets
     if {![llength $own_markers]} break
-    if {$marker_round >= 2} {
+    if {$marker_round >= 2 || ($marker_round > 0 && $own_markers eq $last_markers)} {
         eco_fail "the router left [llength $own_markers] markers on the change's nets or spares after\
  $marker_round rounds: [lrange $own_markers 0 4]"
     }
+    set last_markers $own_markers
     set rerouted {}
     foreach marker $own_markers {
         foreach name [lindex $marker 1] {
