@@ -333,3 +333,28 @@ holds, or any new, moved or resized cell needs new base layers. The paths of
 the control unit and the accumulate stage were meant to keep 35 ps of setup
 for a tap, but the worst of them has 11.4 ps in route-15, so a tap there may
 not close.
+
+Release 1.3 (in development)
+----------------------------
+
+Release 1.3 is not released: its change has no layout yet (runs/eco-2.rst).
+It adds one interrupt to release 1.2 in the metal layers alone:
+``IRQ_STATUS`` bit 5, ``map_saturated``, with its enable in ``IRQ_ENABLE``
+bit 5 (doc/interface.rst, Register port). It is set when a propagate map
+beat leaves the engine with its entry at ``2^24 - 1``, no later than the
+job's ``job_done``. Firmware tells the two releases apart by writing 1 to
+``IRQ_ENABLE`` bit 5 and reading it back, which gives 1 in release 1.3 and
+0 in release 1.2. ``ID`` and every other register and field are unchanged.
+A driver written for release 1.2 leaves bit 5 of ``IRQ_ENABLE`` clear, so
+it gets no interrupt from the new bit, but it may read bit 5 of
+``IRQ_STATUS`` set, and a clear with 0x1F leaves it set.
+
+The outline, pins, pin order, abstract LEF and base layers are release
+1.2's, and ``hubnerite_base_layers.ref`` of both releases is the same. The
+GDS (metal and vias), the netlist, the parasitics, the timing models and
+the scan chain list change. The five spare flops that the change uses keep
+their places in the scan chains, so the chains' lengths and order are
+those of release 1.2. ``make eco-handoff`` will write release 1.3's views into
+build/flow/handoff-map-saturation/. The spares left in each region for the
+next change will be given with the release.
+

@@ -348,3 +348,10 @@ The wire check now reads every shape of every wire.
        changed from INVx1 to INVx2
      - ``eco-change: FAILED: eco/map-saturation/change.eco differs from its
        generator``, exit 2
+   * - ``flow/metal_eco.tcl``, markers that a reroute leaves as they were
+     - no damaged input: the map-saturation change's second run
+       (runs/eco-2.rst), whose round sent the three nets of two markers
+       back to the router, which left the same two
+     - ``FAIL metal_eco: the router left 2 markers on the change's nets or
+       spares after 1 rounds``, exit 1. The avoid list's own failures (a
+       missing list, a name that is no spare) were not tried

@@ -177,4 +177,27 @@ route-1 are the flow's own; those of route-2, route-3 and route-5 onwards are si
        non-default rule, none on the change; DRC and LVS clean beyond the
        stock markers
      - 7,999
+   * - `route-16 <eco-2.rst>`_
+     - rebuild of release 1.2 from commit 1fc76b6's flow on this machine,
+       the base of release 1.3's change: SIGNOFF PASS (29 passed, record
+       check included), every project check passed, base layers equal to
+       runs/release-1.2-base.ref
+     - as route-15
+     - 0
+     - as route-15
+     - 0
+     - as route-15
+     - 7,999
+   * - `eco-2 <eco-2.rst>`_
+     - release 1.3's map-saturation change (59 cells) through the ECO
+       stage on route-16, two runs: each stopped in the detailed route with
+       router markers on the change's own nets (a short between two new
+       cells' outputs, a V5 cut-spacing marker on a long new net), so no
+       database was written
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - 2 to 3 markers on the change's nets
+     - not reached
 
