@@ -355,3 +355,16 @@ The wire check now reads every shape of every wire.
      - ``FAIL metal_eco: the router left 2 markers on the change's nets or
        spares after 1 rounds``, exit 1. The avoid list's own failures (a
        missing list, a name that is no spare) were not tried
+   * - release 1.3 bench checks (``map_saturation`` run of the patched bench)
+     - scratch copies of the patched RTL, each with one fault: the bit never
+       set; bit 5 of ``IRQ_ENABLE`` not read back; the pending flag never
+       cleared; the event of the snapshot's load cycle dropped; the event 4
+       cycles late; the entry compared on bits 22:0; bit 5 kept through a
+       register reset; ``reg_irq`` blind to bit 5; events counted from the
+       output register while its gate is closed; the pending flag cleared
+       by the register reset; the bit set by the first capture after it;
+       the gate's term removed; a clear that wins over a meeting capture
+     - ``BENCH FAIL`` for every fault but the last two. Removing the gate's
+       term changes no output, since the output register's valid clears at
+       the edge where the gate closes; a clear meeting a capture can't be
+       forced from the ports. Both are listed as misses in the README
