@@ -932,23 +932,25 @@ gate through its Liberty function). Nets that exist only inverted are bound
 to ports ending in ``_n``. scripts/eco_delta.sh maps the module to the
 island kinds at LVT with every other kind dont_use, pricing each kind by its
 count in an island, and scripts/eco_change.py turns the mapped netlist into
-the stage's change file (``make eco-change``). The change has 59 cells:
+the stage's change file (``make eco-change``). The change has 59 cells,
+which the stage's second run on route-16 (runs/eco-2.rst) mapped as
+follows:
 
 .. list-table::
    :header-rows: 1
    :widths: 40 20 20 20
 
    * - kind
-     - output register (clk_core)
-     - control and register units
+     - islands around the output register
+     - other islands
      - total
    * - flops
-     - 1
-     - 2 clk_core, 2 clk_reg
+     - 0
+     - 3 clk_core, 2 clk_reg
      - 5
    * - NOR2, NAND2, INV
-     - 33
-     - 13
+     - 27
+     - 19
      - 46
    * - AOI21, OAI21, AO22
      - 0
@@ -957,6 +959,8 @@ the stage's change file (``make eco-change``). The change has 59 cells:
 
 Ten islands lie within the stage's 50 um of the output register (c19, c20,
 c21, c26, c27, c28, c32, c33, c36, c37), with 10 NAND2, 20 NOR2 and 20 INV.
+The event flop went to c03, by the control unit that its output feeds, so
+the event tree's last gate drives a long wire down to it.
 
 Verification
 ------------
