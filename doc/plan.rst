@@ -962,6 +962,15 @@ c21, c26, c27, c28, c32, c33, c36, c37), with 10 NAND2, 20 NOR2 and 20 INV.
 The event flop went to c03, by the control unit that its output feeds, so
 the event tree's last gate drives a long wire down to it.
 
+For this change the stage gained declared nets between new cells, and it
+maps new cells in rounds, each after the cells that it joins. Its hold
+repair picks delay cells by master, slowest first, and puts the delay on the
+short path's own branch where the failing pin's setup can't afford it. A
+marker that the router leaves on the change's nets sends every net that it
+names back to the router once more, and an avoid list keeps a change off
+spares that the router can't reach. Both layout runs of release 1.3 stopped
+on such markers (runs/eco-2.rst), so release 1.3 has no layout yet.
+
 Verification
 ------------
 
