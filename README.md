@@ -25,8 +25,8 @@ yet made (runs/eco-2.rst), so it is not signed off.
 Release 1.3 adds the `map_saturated` interrupt (`IRQ_STATUS` and
 `IRQ_ENABLE` bit 5, doc/interface.rst, Map saturation interrupt) to release
 1.2 as a metal-only change on its spare cells. Release 1.2's RTL, bench,
-cases, model, constraints and flow scripts are unchanged, so make still
-rebuilds it. What stands:
+cases, model, constraints and the scripts that build its database are
+unchanged, so make still rebuilds it. What stands:
 
 - The specification (doc/interface.rst) and the plan (doc/plan.rst, Release
   1.3: map saturation as a metal-only change). The event is taken where a
@@ -71,7 +71,8 @@ the patched copy, its synthesis, the change file against the committed one,
 the stage, and `make eco-checks` (the sign-off of the ECO's configuration,
 the slice, floorplan, spare, four-state, shift, chain and target checks,
 the power table and the hand-off views). `make signoff` runs it after
-release 1.2's own sign-off.
+release 1.2's own sign-off, so on this commit `make signoff` ends
+`signoff: FAILED` at the stage's route, after release 1.2's part has run.
 
 ## Release 1.2
 
