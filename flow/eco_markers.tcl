@@ -1,7 +1,7 @@
 # Markers of the detailed router's report (-output_drc), split by whether they touch a change
 # eco_markers REPORT NETS INSTANCES returns three lists: the markers whose sources name one of
 # NETS or INSTANCES, the other markers, and the nets that those others name. Each marker is
-# {type {net ...} {inst ...} layer}. A report that is missing, or a line that does not parse,
+# {type {net ...} {inst ...} layer {x1 y1 x2 y2}} (um). A report that is missing, or a line that does not parse,
 # is an error, so that a marker never goes uncounted. Plain Tcl, so that tclsh runs it too.
 
 proc eco_markers {path nets insts} {
@@ -46,8 +46,15 @@ proc eco_markers {path nets insts} {
             }
             lset marker 1 $marker_nets
             lset marker 2 $marker_insts
-        } elseif {[regexp {^bbox = .* on Layer (\S+)$} $text -> layer] && $marker ne ""} {
+        } elseif {[regexp {^bbox = \(\s*(\S+),\s*(\S+)\) - \(\s*(\S+),\s*(\S+)\) on Layer (\S+)$} $text -> \
+                       x1 y1 x2 y2 layer] && $marker ne ""} {
+            foreach value [list $x1 $y1 $x2 $y2] {
+                if {![string is double -strict $value]} {
+                    error "eco_markers: line $line_number of $path: a box that does not parse: $text"
+                }
+            }
             lset marker 3 $layer
+            lappend marker [list $x1 $y1 $x2 $y2]
             lappend markers $marker
             set marker ""
         } elseif {![regexp {^(comment|type|id):} $text]} {

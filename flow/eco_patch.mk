@@ -55,7 +55,8 @@ ECO_VARIANT_REPORTS = $(FLOW_WORK)/reports/asap7/hubnerite/$(ECO_PATCH)
 .PHONY: eco-layout eco-signoff eco-checks eco-handoff
 eco-layout:
 	$(MAKE) --no-print-directory metal-eco ECO=$(ECO_PATCH) ECO_CHANGE=eco/$(ECO_PATCH)/change.eco \
-		ECO_AVOID=eco/$(ECO_PATCH)/avoid.txt
+		ECO_AVOID=eco/$(ECO_PATCH)/avoid.txt ECO_REROUTE=eco/$(ECO_PATCH)/reroute.txt \
+		ECO_KEEPOUT=eco/$(ECO_PATCH)/keepout.txt
 
 # Sign-off of the ECO and every project check on its database. Every part runs, and the target
 # fails if any part failed. ECO_SIGNOFF_ARGS=--record renews the ECO's rows of runs/signoff.csv.

@@ -15,6 +15,10 @@ ECO_CHANGE ?= eco/$(ECO).eco
 ECO_REFERENCE ?= runs/release-1.2-base.ref
 # spares that the change leaves aside, a name a line (optional)
 ECO_AVOID ?=
+# pins whose nets lose their wires before the first route, and cut keep-outs for the router,
+# a line each (optional; flow/metal_eco.tcl)
+ECO_REROUTE ?=
+ECO_KEEPOUT ?=
 ECO_BASE ?= $(FLOW_RESULTS)
 ECO_SYNTH ?= $(ECO_BASE)/1_2_yosys.v
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/hubnerite/$(ECO)
@@ -37,6 +41,8 @@ metal-eco:
 	cp $(ECO_SYNTH) $(ECO_RESULTS)/1_2_yosys.v
 	$(ECO_ORFS) run RUN_SCRIPT=flow/metal_eco.tcl HUB_ECO_PHASE=change HUB_ECO_CHANGE=$(abspath $(ECO_CHANGE)) \
 		HUB_ECO_AVOID=$(if $(ECO_AVOID),$(abspath $(ECO_AVOID))) \
+		HUB_ECO_REROUTE=$(if $(ECO_REROUTE),$(abspath $(ECO_REROUTE))) \
+		HUB_ECO_KEEPOUT=$(if $(ECO_KEEPOUT),$(abspath $(ECO_KEEPOUT))) \
 		HUB_ECO_REFERENCE=$(abspath $(ECO_REFERENCE)) $(ECO_FILES) RUN_LOG_NAME_STEM=eco_1_change
 	$(MAKE) --no-print-directory metal-eco-finish ECO=$(ECO)
 

@@ -200,6 +200,50 @@ if {$phase eq "change" && [info exists ::env(HUB_ECO_AVOID)] && $::env(HUB_ECO_A
     close $input
 }
 
+# Nets that lose their wires before the first route, and cut keep-outs for the router
+# HUB_ECO_REROUTE names pins, one a line, whose nets lose their wires ahead of the first detailed
+# route: a pin at which the router stopped with DRT-1231 in an earlier run of the same base, so
+# that the restart that the stop costs (a whole-block route) is spent once. HUB_ECO_KEEPOUT holds
+# lines "LAYER X1 Y1 X2 Y2" in um: temporary obstructions on a cut layer where the router left a
+# cut marker on the change's nets in an earlier run. They stand during detailed routing only and
+# are removed before the database is written. Both files are optional; a line that names no pin,
+# or no cut layer, fails the stage.
+set reroute_pins {}
+set keepouts {}
+if {$phase eq "change" && [info exists ::env(HUB_ECO_REROUTE)] && $::env(HUB_ECO_REROUTE) ne ""} {
+    if {![file exists $::env(HUB_ECO_REROUTE)]} {
+        eco_fail "the reroute list $::env(HUB_ECO_REROUTE) is missing"
+    }
+    set input [open $::env(HUB_ECO_REROUTE) r]
+    foreach line [split [read $input] "\n"] {
+        set name [string trim [regsub {#.*$} $line ""]]
+        if {$name eq ""} continue
+        lappend reroute_pins $name
+    }
+    close $input
+}
+if {$phase eq "change" && [info exists ::env(HUB_ECO_KEEPOUT)] && $::env(HUB_ECO_KEEPOUT) ne ""} {
+    if {![file exists $::env(HUB_ECO_KEEPOUT)]} {
+        eco_fail "the keep-out list $::env(HUB_ECO_KEEPOUT) is missing"
+    }
+    set input [open $::env(HUB_ECO_KEEPOUT) r]
+    foreach line [split [read $input] "\n"] {
+        set text [string trim [regsub {#.*$} $line ""]]
+        if {$text eq ""} continue
+        if {[llength $text] != 5 || ![string is double -strict [lindex $text 1]] \
+            || ![string is double -strict [lindex $text 2]] || ![string is double -strict [lindex $text 3]] \
+            || ![string is double -strict [lindex $text 4]]} {
+            eco_fail "the keep-out list has a line that does not parse: $text"
+        }
+        set layer [[ord::get_db_tech] findLayer [lindex $text 0]]
+        if {$layer eq "NULL" || [$layer getType] ne "CUT"} {
+            eco_fail "the keep-out list names [lindex $text 0], which is no cut layer"
+        }
+        lappend keepouts $text
+    }
+    close $input
+}
+
 # Spare masters with the function of a cell kind
 proc eco_masters_like {kind} {
     set signature [eco_signature $kind]
@@ -626,7 +670,34 @@ dict for {name net} $touched {
         odb::dbWire_destroy [$net getWire]
     }
 }
+foreach pin_text $reroute_pins {
+    set iterm [eco_pin $pin_text]
+    if {$iterm eq "NULL"} {
+        set iterm [eco_pin [string map {[ \\[ ] \\]} $pin_text]]
+    }
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        eco_fail "the reroute list names $pin_text, which is no connected pin here"
+    }
+    set net [$iterm getNet]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    eco_touch $net
+    puts $report "reroute list: $pin_text, so net [$net getName] loses its wires before the first route"
+}
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_${phase}_congestion.rpt
+# Keep-outs: temporary obstructions, removed before the database is written
+set keepout_objects {}
+proc eco_keepout {layer_name x1 y1 x2 y2 why} {
+    global keepout_objects report dbu
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    lappend keepout_objects [odb::dbObstruction_create [ord::get_db_block] $layer \
+        [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]]
+    puts $report [format "keep-out: %s %.3f %.3f %.3f %.3f um during detailed routing (%s)" $layer_name $x1 $y1 $x2 $y2 $why]
+}
+foreach line $keepouts {
+    eco_keepout {*}$line "keep-out list"
+}
 # On a routed block the router can stop with DRT-1231 at a pin of a net that the change did not
 # touch, whose kept wires leave the pin without an access point. That net then loses its wires
 # too and the route runs again, up to six routes in all; any other stop fails the stage.
@@ -688,6 +759,15 @@ for {set marker_round 0} {1} {incr marker_round} {
     set last_markers $own_markers
     set rerouted {}
     foreach marker $own_markers {
+        # A cut marker also gets a keep-out 0.1 um round its box, so that the next route puts
+        # the via elsewhere.
+        lassign $marker type names insts layer box
+        set layer_object [[ord::get_db_tech] findLayer $layer]
+        if {$layer_object ne "NULL" && [$layer_object getType] eq "CUT" && [llength $box] == 4} {
+            lassign $box x1 y1 x2 y2
+            eco_keepout $layer [expr {$x1 - 0.1}] [expr {$y1 - 0.1}] [expr {$x2 + 0.1}] [expr {$y2 + 0.1}] \
+                "marker round [expr {$marker_round + 1}], $type on [join $names {, }]"
+        }
         foreach name [lindex $marker 1] {
             set net [$block findNet $name]
             if {$net eq "NULL" || [$net isSpecial] || $name in $rerouted} continue
@@ -721,6 +801,13 @@ foreach marker $other_markers {
 puts $report "router markers: [llength $own_markers] on the change's nets and spares,\
  [llength $other_markers] on [llength $other_nets] untouched nets ($ndr_markers of them on a net with a\
  non-default rule), left to sign-off's DRC"
+
+foreach object $keepout_objects {
+    odb::dbObstruction_destroy $object
+}
+if {[llength $keepout_objects]} {
+    puts $report "keep-outs: [llength $keepout_objects] removed after routing"
+}
 
 # Fill back as it was
 foreach fields $fills {

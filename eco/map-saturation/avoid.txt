@@ -4,3 +4,7 @@
 # (runs/eco-2.rst).
 spare_c34_12_invx1
 spare_r04_03_nor2x1
+# In its second run, with those two aside, the router left a short on M2 at (129.70, 7.74) um
+# between the outputs of spare_r01_12_invx1 (gate_3) and spare_r01_04_nor2x1 (gate_16), the same
+# after a reroute of both nets (runs/eco-2.rst).
+spare_r01_12_invx1

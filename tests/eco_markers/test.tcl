@@ -1,6 +1,7 @@
 # Test of flow/eco_markers.tcl, the ECO stage's split of the router's markers
 # four.rpt holds four markers copied from the detailed router's report of the eco-1 dry run;
-# unparsed.rpt is its first marker followed by a line that the router never writes.
+# unparsed.rpt is its first marker followed by a line that the router never writes. cut.rpt is
+# the V5 marker of eco-2's second run, and badbox.rpt the same with a box that does not parse.
 # Run: make eco-markers-test (tclsh). Prints PASS or FAIL lines and exits 1 on any FAIL.
 
 set here [file dirname [file normalize [info script]]]
@@ -26,7 +27,13 @@ expect "a touched net's marker is the change's own (1 of 4)" {[llength $own] == 
 lassign [eco_markers $here/four.rpt {} [list {u_search.g_lane\[11\].u_clock_gate.u_cell}]] own others nets
 expect "a used cell's marker is the change's own (1 of 4)" {[llength $own] == 1}
 
+# A cut marker keeps its layer and box, which the stage's keep-out takes
+lassign [eco_markers $here/cut.rpt {eco_gate_45_y} {}] own others nets
+expect "a cut marker keeps its layer and box (V5 98.7360 61.7920 98.7600 61.8240)" \
+    {[llength $own] == 1 && [lindex $own 0 3] eq "V5" && [lindex $own 0 4] eq {98.7360 61.7920 98.7600 61.8240}}
+
 # A report that is missing or that does not parse is an error, never an empty list
+expect "a box that does not parse is an error" {[catch {eco_markers $here/badbox.rpt {} {}} message] && [string match "*does not parse*" $message]}
 expect "a missing report is an error" {[catch {eco_markers $here/missing.rpt {} {}}]}
 expect "an unparsed line is an error" {[catch {eco_markers $here/unparsed.rpt {} {}} message] && [string match "*does not parse*" $message]}
 
