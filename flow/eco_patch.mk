@@ -63,6 +63,7 @@ eco-layout:
 ECO_SIGNOFF_ARGS ?=
 eco-checks:
 	@status=0; \
+	$(MAKE) --no-print-directory eco-crossing-check || status=1; \
 	signoff run signoff/hubnerite-$(ECO_PATCH).toml $(ECO_SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory check-slices SLICES_ODB=$(ECO_VARIANT_RESULTS)/6_final.odb \
 		SLICES_TABLE=$(ECO_VARIANT_RESULTS)/slices.tsv || status=1; \
@@ -79,6 +80,17 @@ eco-checks:
 		POWER_SIGNOFF=build/signoff/hubnerite-$(ECO_PATCH) FLOW_VARIANT=$(ECO_PATCH) || status=1; \
 	$(MAKE) --no-print-directory eco-handoff || status=1; \
 	if [ $$status != 0 ]; then echo "eco-checks: FAILED"; exit 1; fi; echo "eco-checks: passed"
+
+# The sign-off configuration names the spare flop that holds the mailbox's new payload bit in a
+# crossing entry of its own; the stage's mapping (its report) must give that bit the same spare.
+ECO_CROSSING_CELL ?= snapshot_saturated_q
+.PHONY: eco-crossing-check
+eco-crossing-check:
+	@spare=$$(awk '$$1 == "mapped:" && $$2 == "$(ECO_CROSSING_CELL)" { print $$5 }' $(ECO_VARIANT_REPORTS)/eco.txt); \
+	if [ -z "$$spare" ]; then echo "eco-crossing-check: FAILED: $(ECO_VARIANT_REPORTS)/eco.txt maps no $(ECO_CROSSING_CELL)"; exit 1; fi; \
+	if ! grep -q "^from = \[\"$$spare\"\]" signoff/hubnerite-$(ECO_PATCH).toml; then \
+		echo "eco-crossing-check: FAILED: $(ECO_CROSSING_CELL) is on $$spare, which no crossing entry of signoff/hubnerite-$(ECO_PATCH).toml names"; exit 1; fi; \
+	echo "eco-crossing-check: $(ECO_CROSSING_CELL) is on $$spare, as the crossing entry names"
 
 # Hand-off views of the ECO's database, beside the release's own
 eco-handoff:

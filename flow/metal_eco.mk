@@ -19,6 +19,9 @@ ECO_AVOID ?=
 # a line each (optional; flow/metal_eco.tcl)
 ECO_REROUTE ?=
 ECO_KEEPOUT ?=
+# ECO_PREVIEW=1 maps the change and reports its setup paths with placement parasitics, without
+# routing (flow/metal_eco.tcl)
+ECO_PREVIEW ?=
 ECO_BASE ?= $(FLOW_RESULTS)
 ECO_SYNTH ?= $(ECO_BASE)/1_2_yosys.v
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/hubnerite/$(ECO)
@@ -42,9 +45,9 @@ metal-eco:
 	$(ECO_ORFS) run RUN_SCRIPT=flow/metal_eco.tcl HUB_ECO_PHASE=change HUB_ECO_CHANGE=$(abspath $(ECO_CHANGE)) \
 		HUB_ECO_AVOID=$(if $(ECO_AVOID),$(abspath $(ECO_AVOID))) \
 		HUB_ECO_REROUTE=$(if $(ECO_REROUTE),$(abspath $(ECO_REROUTE))) \
-		HUB_ECO_KEEPOUT=$(if $(ECO_KEEPOUT),$(abspath $(ECO_KEEPOUT))) \
+		HUB_ECO_KEEPOUT=$(if $(ECO_KEEPOUT),$(abspath $(ECO_KEEPOUT))) HUB_ECO_PREVIEW=$(ECO_PREVIEW) \
 		HUB_ECO_REFERENCE=$(abspath $(ECO_REFERENCE)) $(ECO_FILES) RUN_LOG_NAME_STEM=eco_1_change
-	$(MAKE) --no-print-directory metal-eco-finish ECO=$(ECO)
+	$(if $(filter 1,$(ECO_PREVIEW)),@echo "metal-eco: preview of $(ECO) only",$(MAKE) --no-print-directory metal-eco-finish ECO=$(ECO))
 
 # The stage after the change phase: report, timing, hold repair with spare delay cells, GDS and
 # the spare check. It restarts an ECO whose change phase has run. The timing runs one corner a

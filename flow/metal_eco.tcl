@@ -663,6 +663,50 @@ if {$phase eq "change"} {
     }
 }
 
+# Preview (HUB_ECO_PREVIEW=1): the mapping and, with placement parasitics for every net, the
+# setup paths at SS into the inputs of the new cells' loads and the new flops; then the stage stops
+# without routing or writing a database. For judging a mapping before its route.
+if {$phase eq "change" && [info exists ::env(HUB_ECO_PREVIEW)] && $::env(HUB_ECO_PREVIEW) eq "1"} {
+    estimate_parasitics -placement
+    set corner slow
+    set endpoints {}
+    foreach entry $mapped {
+        set spare [lindex $entry 2]
+        if {[$spare findITerm D] ne "NULL"} {
+            lappend endpoints [$spare getName]/D
+        }
+    }
+    dict for {load entry} [dict get $change moves] {
+        lappend endpoints $load
+    }
+    puts $report "preview: setup at SS with placement parasitics, into [llength $endpoints] pins"
+    set worst ""
+    set worst_slack inf
+    foreach pin $endpoints {
+        set paths [find_timing_paths -to [get_pins $pin] -path_delay max -corner $corner]
+        foreach path $paths {
+            set slack [get_property $path slack]
+            puts $report [format "preview: %-50s slack %8.1f ps from %s" $pin $slack \
+                [get_full_name [get_property $path startpoint]]]
+            if {$slack < $worst_slack} {
+                set worst $pin
+                set worst_slack $slack
+            }
+        }
+    }
+    puts $report "preview: worst path"
+    close $report
+    if {$worst ne ""} {
+        report_checks -to [get_pins $worst] -path_delay max -corner $corner -format full_clock_expanded \
+            -fields {fanout cap slew} -digits 1 >> $::env(HUB_ECO_REPORT)
+    }
+    set report [open $::env(HUB_ECO_REPORT) a]
+    close $report
+    puts [exec cat $::env(HUB_ECO_REPORT)]
+    puts "metal_eco: preview done, no route and no database"
+    exit 0
+}
+
 # Routing
 # Only the touched nets lose their wires; the global router routes them again.
 dict for {name net} $touched {

@@ -20,6 +20,7 @@ proc eco_change_split {text} {
 #                                output (OTHER/OUT), or onto an existing net, named or as INSTANCE/PIN;
 #                                or an output of a new cell onto the declared net that it drives
 #   move INSTANCE/PIN SOURCE     an existing input onto a new cell's output (NAME/PIN) or a declared net
+#   first NAME                   the new cell NAME maps ahead of the others (a cell on a late path)
 # The database answers through the command lookup, called with one of:
 #   pins KIND     dictionary from each signal pin of the kit's cell KIND to input or output, empty
 #                 when the kit has no such cell
@@ -40,6 +41,7 @@ proc eco_change_read {path lookup} {
     set nets [dict create]
     set connects {}
     set moves {}
+    set firsts {}
     set line_number 0
     foreach line $lines {
         incr line_number
@@ -95,6 +97,12 @@ proc eco_change_read {path lookup} {
                 }
                 lappend ${keyword}s [list $line_number {*}[lrange $words 1 2]]
             }
+            first {
+                if {[llength $words] != 2} {
+                    error "line $line_number of the change does not parse: $line"
+                }
+                lappend firsts [list $line_number [lindex $words 1]]
+            }
             resize - add - remove - place - swap {
                 error "line $line_number asks for '$keyword', which changes the base layers"
             }
@@ -105,6 +113,17 @@ proc eco_change_read {path lookup} {
     }
     if {![dict size $cells]} {
         error "the change adds no cell"
+    }
+    set first {}
+    foreach entry $firsts {
+        lassign $entry line_number name
+        if {![dict exists $cells $name]} {
+            error "line $line_number: first names no new cell: $name"
+        }
+        if {$name in $first} {
+            error "line $line_number: new cell $name is first already"
+        }
+        lappend first $name
     }
 
     # Connections
@@ -281,12 +300,14 @@ proc eco_change_read {path lookup} {
     }
 
     return [dict create cells $cells nets $nets inputs $inputs moves $moved outputs $outputs \
-        output_nets $output_nets]
+        output_nets $output_nets first $first]
 }
 
 # What each new cell joins, for its place: {new NAME} for another new cell, {net TARGET} for an
 # existing net or pin that an input joins (the place of the net's driver), {load INSTANCE/PIN} for an
-# existing input that moves onto one of its outputs. A pin counts once for each connection.
+# existing input that moves onto one of its outputs. A pin counts once for each connection. A flop
+# joins its inputs only: it maps by the logic that feeds it, and its output wire, which starts a
+# new cycle, takes the distance to its loads. Its loads still count the flop among their joins.
 proc eco_change_joins {change} {
     set joins [dict create]
     dict for {name cell} [dict get $change cells] {
@@ -306,11 +327,15 @@ proc eco_change_joins {change} {
     }
     dict for {output loads} [dict get $change outputs] {
         set name [lindex [eco_change_split $output] 0]
+        set flop [dict get $change cells $name flop]
         foreach load $loads {
             set parts [eco_change_split $load]
             if {[dict exists $change cells [lindex $parts 0]]} {
-                dict lappend joins $name [list new [lindex $parts 0]]
-            } else {
+                if {!$flop} {
+                    dict lappend joins $name [list new [lindex $parts 0]]
+                }
+                # the load, a new cell, joins the flop through its input
+            } elseif {!$flop} {
                 dict lappend joins $name [list load $load]
             }
         }
@@ -322,14 +347,30 @@ proc eco_change_joins {change} {
 # A cell is ready when something that it joins has a known place: an existing placed pin (locate
 # returns its point, or "" when it has none) or a new cell mapped already. Each round maps the
 # cells that were ready at its start, in the change's order, each at the centre of the points that
-# are known when its turn comes. choose NAME X Y maps a cell and returns its spare's point.
-# Returns {name round x y} for each cell in the order mapped.
+# are known when its turn comes. The change's first cells map in rounds of their own before the
+# others, so that they take the spares nearest the late nets that they join. choose NAME X Y maps
+# a cell and returns its spare's point. Returns {name round x y} for each cell in the order mapped.
 proc eco_change_map {change locate choose} {
     set joins [eco_change_joins $change]
-    set names [dict keys [dict get $change cells]]
+    set first [expr {[dict exists $change first] ? [dict get $change first] : {}}]
+    set rest {}
+    foreach name [dict keys [dict get $change cells]] {
+        if {$name ni $first} {
+            lappend rest $name
+        }
+    }
     set placed [dict create]
     set order {}
     set round 0
+    # The first cells map in rounds of their own, from existing pins and each other; then the rest.
+    foreach group [list $first $rest] {
+        eco_change_map_group $group $joins $locate $choose placed order round
+    }
+    return $order
+}
+
+proc eco_change_map_group {names joins locate choose placed_name order_name round_name} {
+    upvar 1 $placed_name placed $order_name order $round_name round
     while {[llength $names]} {
         incr round
         set ready {}
@@ -379,5 +420,4 @@ proc eco_change_map {change locate choose} {
         }
         set names $rest
     }
-    return $order
 }

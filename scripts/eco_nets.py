@@ -12,7 +12,8 @@ net bound to NAME_old (NET as the netlist names it, '~NET' for a net that carrie
 complement, '?' while unknown). An expression is Python over q("register"), the true output of the
 register whose instance name is that name followed by '$', p("port[bit]"), the names defined
 above it, and ~ & | ^. check fails on any mismatch, unknown name or unknown net; find lists the
-nets that carry NAME's expression or its complement.
+nets that carry NAME's expression or its complement. 'late NAME' lines are for the change's
+generator (scripts/eco_change.py) and are skipped here.
 """
 import gzip
 import os
@@ -282,7 +283,7 @@ def read_bindings(path, values, registers):
         if parts[0] == "define" and len(parts) == 2 and len(parts[1].split(None, 1)) == 2:
             name, expression = parts[1].split(None, 1)
             defined[name] = expression_value(expression, values, registers, defined)
-        elif parts[0] in ("bias", "load"):
+        elif parts[0] in ("bias", "load", "late"):
             continue
         elif parts[0] == "bind" and len(parts) == 2 and len(parts[1].split(None, 2)) == 3:
             name, net, expression = parts[1].split(None, 2)

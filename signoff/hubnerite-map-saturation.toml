@@ -126,5 +126,5 @@ reason = "the status snapshot is held while its request is high and captured on 
 # RTL register's name matches nothing in the layout.
 [[crossing]]
 scheme = "qualified"
-from = ["spare_c04_01_sdfhx1"]
+from = ["spare_c34_01_sdfhx1"]
 reason = "the snapshot's saturation bit is held while the status request is high and captured on the synchronized request"

@@ -5,7 +5,9 @@
 # resets
 define core_reset (p("test_mode") & ~p("rst_core_n")) | (~p("test_mode") & q("u_core_reset.stage_q[1]"))
 define reg_reset (p("test_mode") & ~p("rst_reg_n")) | (~p("test_mode") & q("u_reg_reset.stage_q[1]"))
-bind core_reset_propagate net5106 core_reset
+# net5107, the input of the buffer that drives net5106 in the propagation engine, reaches the
+# engine's output register about 125 ps earlier at SS (runs/eco-3.rst)
+bind core_reset_propagate net5107 core_reset
 bind core_reset_control net5108 core_reset
 bind reg_reset_n _45178_ ~reg_reset
 
@@ -38,7 +40,13 @@ bind entry_n[23] _01822_ ~q("u_propagate.map_entry_q[23]")
 bind map_valid_n _01819_ ~q("u_propagate.map_valid")
 bind accept_n _02029_ ~q("u_stream_out.accept_q")
 bind select_propagate_n _36758_ ~(q("u_ctrl.exec_valid") & kind_propagate)
-bind gate_enable \u_propagate.u_clock_gate.gate_enable q("u_propagate.active_q") | q("u_ctrl.exec_start") | core_reset
+bind gate_enable_n _46003_ ~(q("u_propagate.active_q") | q("u_ctrl.exec_start") | core_reset)
+# In the flow's constraints these two arrive from the rst_core_n port through the test-mode bypass,
+# about 130 ps before the setup edge at SS (runs/eco-3.rst): the cells after them map first. The
+# enable is taken in its complement, at the AND3 ahead of the gate's inverter, whose INVx1 would
+# otherwise drive the new wire too.
+late core_reset_propagate
+late gate_enable_n
 
 # control unit's mailbox
 bind snapshot_load_n net5114 q("u_ctrl.status_request") | q("u_ctrl.u_sync.stage_q[1][0]")

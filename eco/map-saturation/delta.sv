@@ -13,7 +13,7 @@ module map_saturation_delta (
     input  logic        map_valid_n,
     input  logic        accept_n,
     input  logic        select_propagate_n,
-    input  logic        gate_enable,
+    input  logic        gate_enable_n,
 
     // control unit
     input  logic        core_reset_control,
@@ -36,11 +36,21 @@ module map_saturation_delta (
 );
 
     // event at the output register
+    // The flop-fed terms (the entry, valid, ready and select) form hit. The late terms, the core
+    // reset and the clock gate's enable, which in the flow's constraints arrive from the
+    // rst_core_n port through the test-mode bypass about 130 ps before the setup edge at SS, join
+    // only at the last gates: the enable, taken in its complement at the AND3 that drives the
+    // gate's inverter, at the very last one. keep holds hit and held_n, so that synthesis can't
+    // pull the late terms into the tree (runs/eco-3.rst).
     logic map_saturated_q;
+    (* keep *) logic hit;
+    (* keep *) logic held_n;
+
+    assign hit    = ~map_valid_n & ~accept_n & ~select_propagate_n & ~(|entry_n);
+    assign held_n = ~(hit & ~core_reset_propagate);
 
     always_ff @(posedge clk_core) begin
-        map_saturated_q <= ~core_reset_propagate & ~map_valid_n & ~accept_n & ~select_propagate_n & gate_enable
-                           & ~(|entry_n);
+        map_saturated_q <= ~(held_n | gate_enable_n);
     end
 
     // pending flag and mailbox payload bit 25

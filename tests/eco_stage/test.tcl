@@ -144,7 +144,29 @@ connect enable_bar/A n_c
 move u_e/A eco_bit_q
 }] lookup]
 set order [eco_change_map $change locate choose]
-expect "a flop and its mux map in the first round" {[lmap entry $order {lrange $entry 0 1}] eq {{bit 1} {hold_mux 1} {enable_bar 1}}}
+expect "a flop maps by its input side, after its mux (hold_mux and enable_bar, then bit)" \
+    {[lmap entry $order {lrange $entry 0 1}] eq {{hold_mux 1} {enable_bar 1} {bit 2}}}
+expect "the flop maps at its mux, not between its mux and its load" \
+    {[lrange [lindex $order 2] 2 3] eq [lrange [lindex $order 0] 2 3]}
+
+# First cells map ahead of the rest, from existing pins and each other
+set change [eco_change_read [change {
+cell early INVx1_ASAP7_75t_R
+cell late_gate NAND2x1_ASAP7_75t_R
+first late_gate
+cell late_inv INVx1_ASAP7_75t_R
+first late_inv
+connect early/A n_a
+connect late_inv/A n_c
+connect late_gate/A early/Y
+connect late_gate/B late_inv/Y
+move u_e/A late_gate/Y
+}] lookup]
+set order [eco_change_map $change locate choose]
+expect "first cells map in rounds of their own, then the rest (late_gate, late_inv, early)" \
+    {[lmap entry $order {lrange $entry 0 1}] eq {{late_gate 1} {late_inv 1} {early 2}}}
+expect "a first cell's place counts only what is placed when it maps (late_gate at its load)" \
+    {[lmap v [lrange [lindex $order 0] 2 3] {expr {double($v)}}] eq [lmap v [locate {load u_e/A}] {expr {double($v)}}]}
 
 # No place at all
 set change [eco_change_read [change {
@@ -253,6 +275,14 @@ set cases {
     "a kind that the kit lacks"
     "cell adder FAx1_ASAP7_75t_R"
     "line 1: FAx1_ASAP7_75t_R is no cell of the kit"
+
+    "first naming no new cell"
+    "cell inv INVx1_ASAP7_75t_R\nconnect inv/A n_a\nmove u_e/A inv/Y\nfirst other"
+    "line 4: first names no new cell: other"
+
+    "first twice for one cell"
+    "cell inv INVx1_ASAP7_75t_R\nfirst inv\nfirst inv\nconnect inv/A n_a\nmove u_e/A inv/Y"
+    "line 3: new cell inv is first already"
 
     "a line that changes the base layers"
     "resize u_a BUFx4_ASAP7_75t_R"
