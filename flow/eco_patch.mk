@@ -48,6 +48,36 @@ eco-change:
 		|| { echo "eco-change: FAILED: eco/$(ECO_PATCH)/change.eco differs from its generator"; exit 1; }; \
 	else cp $(ECO_DELTA_WORK)/change.eco eco/$(ECO_PATCH)/change.eco; fi
 	@echo "eco-change: eco/$(ECO_PATCH)/change.eco"
+	$(MAKE) --no-print-directory eco-regs-equiv-change
+
+# Next states of the registers that the change adds (eco/$(ECO_PATCH)/registers.txt) and of those
+# whose D input it moves, against the patched RTL's synthesized netlist, proved by SAT
+# (scripts/eco_regs_equiv.py): eco-regs-equiv-change on the released final netlist with the change
+# applied as the stage connects it (scripts/eco_apply.py), eco-regs-equiv on the ECO's final
+# netlist with the spares of the stage's mapping.
+ECO_GOLD = $(ECO_COPY_FLOW)/results/asap7/hubnerite/base/1_2_yosys.v
+ECO_REGS_WORK = build/eco/$(ECO_PATCH)-regs
+.PHONY: eco-regs-equiv-change eco-regs-equiv eco-regs-targets
+eco-regs-targets:
+	@mkdir -p $(ECO_REGS_WORK)
+	@{ awk '!/^#/ && NF == 2 { print $$2 }' eco/$(ECO_PATCH)/registers.txt; \
+	awk '$$1 == "move" { n = $$2; sub(/\/[^\/]*$$/, "", n); sub(/\$$.*/, "", n); gsub(/\\/, "", n); print n }' \
+		eco/$(ECO_PATCH)/change.eco; } > $(ECO_REGS_WORK)/targets.txt
+eco-regs-equiv-change: eco-regs-targets
+	@if [ ! -f $(ECO_GOLD) ]; then echo "eco-regs-equiv-change: FAILED: $(ECO_GOLD) is missing, run make eco-synth"; exit 1; fi
+	python3 scripts/eco_apply.py $(ECO_NETLIST) eco/$(ECO_PATCH)/change.eco $(ECO_REGS_WORK)/change/applied.v
+	awk '!/^#/ && NF == 2' eco/$(ECO_PATCH)/registers.txt > $(ECO_REGS_WORK)/change/pairs.txt
+	python3 scripts/eco_regs_equiv.py $(ECO_GOLD) $(ECO_REGS_WORK)/change/applied.v $(ECO_REGS_WORK)/change/pairs.txt \
+		$(ECO_REGS_WORK)/targets.txt $(ECO_REGS_WORK)/change
+eco-regs-equiv: eco-regs-targets
+	@if [ ! -f $(ECO_GOLD) ]; then echo "eco-regs-equiv: FAILED: $(ECO_GOLD) is missing, run make eco-synth"; exit 1; fi
+	@mkdir -p $(ECO_REGS_WORK)/layout
+	awk 'NR == FNR { if (!/^#/ && NF == 2) rtl[$$1] = $$2; next } \
+		$$1 == "mapped:" && ($$2 in rtl) { print $$5, rtl[$$2]; found++ } \
+		END { if (found != length(rtl)) { print "eco-regs-equiv: FAILED: the stage report maps", found + 0, "of", length(rtl), "registers" > "/dev/stderr"; exit 1 } }' \
+		eco/$(ECO_PATCH)/registers.txt $(ECO_VARIANT_REPORTS)/eco.txt > $(ECO_REGS_WORK)/layout/pairs.txt
+	python3 scripts/eco_regs_equiv.py $(ECO_GOLD) $(ECO_VARIANT_RESULTS)/6_final.v $(ECO_REGS_WORK)/layout/pairs.txt \
+		$(ECO_REGS_WORK)/targets.txt $(ECO_REGS_WORK)/layout
 
 # The ECO's database: the stage on the release's final database with the committed change
 ECO_VARIANT_RESULTS = $(FLOW_WORK)/results/asap7/hubnerite/$(ECO_PATCH)
@@ -64,6 +94,7 @@ ECO_SIGNOFF_ARGS ?=
 eco-checks:
 	@status=0; \
 	$(MAKE) --no-print-directory eco-crossing-check || status=1; \
+	$(MAKE) --no-print-directory eco-regs-equiv || status=1; \
 	signoff run signoff/hubnerite-$(ECO_PATCH).toml $(ECO_SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory check-slices SLICES_ODB=$(ECO_VARIANT_RESULTS)/6_final.odb \
 		SLICES_TABLE=$(ECO_VARIANT_RESULTS)/slices.tsv || status=1; \
@@ -91,6 +122,18 @@ eco-crossing-check:
 	if ! grep -q "^from = \[\"$$spare\"\]" signoff/hubnerite-$(ECO_PATCH).toml; then \
 		echo "eco-crossing-check: FAILED: $(ECO_CROSSING_CELL) is on $$spare, which no crossing entry of signoff/hubnerite-$(ECO_PATCH).toml names"; exit 1; fi; \
 	echo "eco-crossing-check: $(ECO_CROSSING_CELL) is on $$spare, as the crossing entry names"
+
+# Picture of the ECO's routed block, with the used spares (from the stage's report) drawn where
+# the release's picture draws the slice registers
+ECO_PICTURE ?= runs/eco.png
+.PHONY: eco-picture
+eco-picture:
+	@mkdir -p $(FLOW_WORK)/eco
+	awk 'BEGIN { OFS = "\t"; print "instance", "x_um", "y_um" } $$1 == "mapped:" { print $$5, $$8, $$9 }' \
+		$(ECO_VARIANT_REPORTS)/eco.txt > $(FLOW_WORK)/eco/$(ECO_PATCH)_used.tsv
+	@test $$(wc -l < $(FLOW_WORK)/eco/$(ECO_PATCH)_used.tsv) -gt 1 || { echo "eco-picture: FAILED: no mapped cell"; exit 1; }
+	$(PYTHON_EXE) flow/picture.py $(ECO_VARIANT_RESULTS)/6_final.def $(FLOW_WORK)/eco/$(ECO_PATCH)_used.tsv \
+		$(ECO_PICTURE) routed
 
 # Hand-off views of the ECO's database, beside the release's own
 eco-handoff:

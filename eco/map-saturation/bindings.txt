@@ -9,7 +9,10 @@ define reg_reset (p("test_mode") & ~p("rst_reg_n")) | (~p("test_mode") & q("u_re
 # engine's output register about 125 ps earlier at SS (runs/eco-3.rst)
 bind core_reset_propagate net5107 core_reset
 bind core_reset_control net5108 core_reset
-bind reg_reset_n _45178_ ~reg_reset
+# net5117 is a buffer of the register unit's reset tree. eco-2 and the first runs of eco-3 took
+# _45178_, which random simulation passed but which also falls when a command write is served
+# without credit; scripts/eco_regs_equiv.py refuted it (runs/eco-3.rst).
+bind reg_reset_n net5117 ~reg_reset
 
 # propagation engine's output register
 define kind_propagate ~q("u_ctrl.exec_job[1]") & q("u_ctrl.exec_job[0]")

@@ -86,7 +86,7 @@ diff -ru -x __pycache__ a/model/gen_cases.py b/model/gen_cases.py
              lines.append(" ".join(f"{word:08x}" for word in job.register_words()))
          return "\n".join(lines) + "\n"
  
-@@ -732,6 +771,201 @@
+@@ -732,6 +771,206 @@
      return case
  
  
@@ -244,6 +244,11 @@ diff -ru -x __pycache__ a/model/gen_cases.py b/model/gen_cases.py
 +                                loaded={(bx, by): top - 8 * (bx % 3) for by in range(4) for bx in range(16)},
 +                                moves={(bx, by): (0, 0, 20) for by in range(4) for bx in range(16)})
 +
++    # The bench pushes these two with their input held back, so that they fill the queue while
++    # map_saturated is set, and then writes COMMAND until a write is refused for want of a credit.
++    jobs["credit_first"] = map_job(case, rng, "credit first", 13, 2, 4, 2)
++    jobs["credit_second"] = map_job(case, rng, "credit second", 14, 3, 4, 2)
++
 +    # One event a job. The bench pushes job n at clk_reg cycle n mod 12 of a 12-cycle frame, and
 +    # its event sits at beat n // 12, so the events meet every phase of a mailbox round of up to
 +    # 12 cycles of clk_reg, the cycle in which the mailbox loads its snapshot among them.
@@ -268,7 +273,7 @@ diff -ru -x __pycache__ a/model/gen_cases.py b/model/gen_cases.py
 +    exact = jobs["exact"]
 +    require(exact.ceiling() == [(2, 1)] and exact.loaded[6] == hub.MAP_MAX - 1,
 +            "the exact job's one event is 2^24 - 2 plus 1")
-+    for name in ("none", "gated"):
++    for name in ("none", "gated", "credit_first", "credit_second"):
 +        require(not jobs[name].ceiling() and not jobs[name].job.map_saturated,
 +                f"the {name} job has no entry at the ceiling")
 +    last = jobs["last"]
@@ -288,7 +293,7 @@ diff -ru -x __pycache__ a/model/gen_cases.py b/model/gen_cases.py
  def build_all():
      return [
          build_workload(),
-@@ -744,6 +978,7 @@
+@@ -744,6 +983,7 @@
          build_ties(),
          build_narrow(),
          build_slot_reuse(),

@@ -166,7 +166,7 @@ diff -ru a/tb/hub_tb.sv b/tb/hub_tb.sv
          logic [31:0] patterns [4] = '{32'hffff_ffff, 32'ha5a5_a5a5, 32'h5a5a_5a5a, 32'h0000_0000};
          int          widths [6] = '{3, 0, 1, 130, 254, 255};
          int          heights [3] = '{0, 129, 255};
-@@ -1932,10 +2053,415 @@
+@@ -1932,10 +2053,469 @@
          final_checks(32'h0, IRQ_ALL & ~(32'h1 << IRQ_JOB_DONE));
      endtask
  
@@ -183,7 +183,9 @@ diff -ru a/tb/hub_tb.sv b/tb/hub_tb.sv
 +    localparam int MAP_BURST = 9;
 +    localparam int MAP_CORE_RESET = 10;
 +    localparam int MAP_REG_RESET = 11;
-+    localparam int MAP_FIRST_PHASE = 12;
++    localparam int MAP_CREDIT_FIRST = 12;
++    localparam int MAP_CREDIT_SECOND = 13;
++    localparam int MAP_FIRST_PHASE = 14;
 +    localparam int MAP_PHASE_SPAN = 12;
 +
 +    // idle time around the gated job, and the core reset's length
@@ -225,7 +227,7 @@ diff -ru a/tb/hub_tb.sv b/tb/hub_tb.sv
 +        int height;
 +
 +        if (job_count <= MAP_FIRST_PHASE || job_kind(MAP_SEARCH) != KIND_SEARCH || job_kind(MAP_DECIDE) != KIND_DECIDE)
-+            fail("the map_saturation case must have more than 12 jobs, a search first and a decide sixth");
++            fail("the map_saturation case must have more than 14 jobs, a search first and a decide sixth");
 +        for (int job = MAP_CLAMP; job < job_count; job++)
 +            if (job != MAP_DECIDE && job_kind(job) != KIND_PROPAGATE)
 +                fail($sformatf("map_saturation: %s must be a propagate job", job_name(job)));
@@ -249,6 +251,8 @@ diff -ru a/tb/hub_tb.sv b/tb/hub_tb.sv
 +        if (height < 3 || map_ceiling_beats_from(MAP_REG_RESET, (height - 2) * width) == 0
 +                || map_ceiling_beats_from(MAP_REG_RESET, 0) == map_ceiling_beats_from(MAP_REG_RESET, (height - 2) * width))
 +            fail("map_saturation: the register-reset job needs ceiling entries before and in its last two rows");
++        if (map_ceiling_count[MAP_CREDIT_FIRST] != 0 || map_ceiling_count[MAP_CREDIT_SECOND] != 0)
++            fail("map_saturation: the two credit jobs need no ceiling entry");
 +        for (int job = MAP_FIRST_PHASE; job < job_count; job++)
 +            if (map_ceiling_count[job] != 1)
 +                fail($sformatf("map_saturation: %s needs exactly one ceiling entry", job_name(job)));
@@ -547,6 +551,55 @@ diff -ru a/tb/hub_tb.sv b/tb/hub_tb.sv
 +                 map_ceiling_beats_from(MAP_REG_RESET, drained), set_at);
 +    endtask
 +
++    // map_saturated, its enable and reg_irq as a COMMAND write must leave them
++    task automatic map_irq_kept(input string what);
++        logic [31:0] enable;
++
++        map_expect(1'b1, 1'b0, what);
++        reg_read(ADDR_IRQ_ENABLE, enable);
++        if (enable !== irq_enable_value)
++            fail($sformatf("%s: IRQ_ENABLE 0x%02h, expected 0x%02h with bit 5 set", what, enable, irq_enable_value));
++        if (reg_irq !== 1'b1)
++            fail($sformatf("%s: reg_irq %0d with map_saturated and its enable set", what, reg_irq));
++    endtask
++
++    // COMMAND writes while map_saturated and its enable are set, after the register reset left
++    // the bit set. The two credit jobs are accepted with their input held back, so they fill the
++    // queue, and the writes after them are refused for want of a credit. No write of either kind
++    // may touch the bit, its enable or reg_irq.
++    task automatic map_credit_check();
++        string       what = "COMMAND writes with map_saturated set";
++        logic [31:0] status;
++
++        if (!irq_enable_value[IRQ_MAP_SATURATED])
++            fail($sformatf("%s: IRQ_ENABLE bit 5 is off in this run, so the check cannot run", what));
++        map_wait_idle();
++        map_irq_kept({what, ", before them"});
++
++        // accepted writes
++        for (int job = MAP_CREDIT_FIRST; job <= MAP_CREDIT_SECOND; job++) begin
++            push_held(job);
++            map_irq_kept($sformatf("%s, after the one for %s", what, job_name(job)));
++        end
++
++        // refused writes, before and after a STATUS read of the full queue
++        command_expect_refusal(REFUSE_NO_CREDIT, {what, ", first write with the queue full"});
++        map_irq_kept({what, ", after the first refusal"});
++        read_status(status, {what, ", STATUS with the queue full"});
++        if (status[1:0] != 0)
++            fail($sformatf("%s: STATUS 0x%08h with both credit jobs held, expected credits 0", what, status));
++        command_expect_refusal(REFUSE_NO_CREDIT, {what, ", second write with the queue full"});
++        map_irq_kept({what, ", after the second refusal"});
++
++        // release both jobs' input
++        program_fetch(MAP_CREDIT_FIRST);
++        program_fetch(MAP_CREDIT_SECOND);
++        map_wait_idle();
++        map_irq_kept({what, ", after the credit jobs ran"});
++        $display("CHECK map_saturated %s: set with its enable and reg_irq high after 2 accepted writes and 2 refused for want of a credit",
++                 what);
++    endtask
++
 +    task automatic run_map_saturation();
 +        check_map_case();
 +        map_wait_idle();
@@ -564,6 +617,7 @@ diff -ru a/tb/hub_tb.sv b/tb/hub_tb.sv
 +        map_burst();
 +        map_core_reset();
 +        map_reg_reset();
++        map_credit_check();
 +
 +        // one event a job, pushed in every phase of a 12-cycle frame of clk_reg
 +        for (int job = MAP_FIRST_PHASE; job < job_count; job++)
@@ -582,7 +636,7 @@ diff -ru a/tb/hub_tb.sv b/tb/hub_tb.sv
          case (case_name)
              "stalls": begin
                  u_fetch_dma.configure(35, seed);
-@@ -1944,6 +2470,10 @@
+@@ -1944,6 +2524,10 @@
              end
              "saturate": u_write_dma.configure(33, seed);
              "protocol": fill_unused_bits = 1'b1;
@@ -593,7 +647,7 @@ diff -ru a/tb/hub_tb.sv b/tb/hub_tb.sv
              default: u_write_dma.configure(100, seed);
          endcase
          power_up(case_name != "registers");
-@@ -1953,6 +2483,7 @@
+@@ -1953,6 +2537,7 @@
              "reg_reset": run_reg_reset();
              "protocol": run_protocol();
              "registers": run_registers();
