@@ -365,8 +365,9 @@ those of design.json.
        can join another new cell's output, and new cells are mapped after
        the cells that they join, so that a chain lands on nearby islands.
      - the two-cell chain of the dry run (runs/eco-1.rst), the stage's
-       checks seen failing (runs/checks.rst) and the map-saturation run
-       (runs/eco-2.rst), whose 59 cells drive 59 declared nets
+       checks seen failing (runs/checks.rst) and the map-saturation runs
+       (runs/eco-3.rst), whose 58 cells drive 58 declared nets, with
+       ``SIGNOFF PASS hubnerite-map-saturation``
    * - R7-2
      - high
      - The locked bench expects ``IRQ_ENABLE`` to read back 0x1F and bits
@@ -386,7 +387,7 @@ those of design.json.
        88.6 ps or more of setup slack at SS, and counted when the beat
        leaves the engine.
      - the tap table in the specification's release 1.3 section, and the
-       touched paths' slack in runs/eco-2.rst
+       touched paths' slack in runs/eco-3.rst (135.2 ps or more at SS)
    * - R7-4
      - medium
      - The stage's hold repair delays every path into the failing pin, and
@@ -397,7 +398,8 @@ those of design.json.
        path's own branch.
      - the repair's checks seen failing (runs/checks.rst), its scratch run
        and the map write pins' hold and setup before and after
-       (runs/eco-1.rst, runs/eco-2.rst)
+       (runs/eco-1.rst, runs/eco-3.rst: 6.9 to 5.5 ps of hold at FF and
+       11.4 to 12.5 ps of setup at SS; eco-3 needed no repair)
    * - R7-5
      - low
      - The map macro's write enable also covers load writes, so qualifying
@@ -405,4 +407,6 @@ those of design.json.
      - The event is qualified by the beat moving at the output register
        (valid, ready and a propagate job) and by the unit's clock-gate
        enable, not by any macro write.
-     - the bench's gating case in the ``map_saturation`` run
+     - the bench's gating case in the ``map_saturation`` run, and the
+       event flop's next state proved against the patched RTL on the ECO's
+       netlist (``make eco-regs-equiv``)

@@ -334,11 +334,10 @@ the control unit and the accumulate stage were meant to keep 35 ps of setup
 for a tap, but the worst of them has 11.4 ps in route-15, so a tap there may
 not close.
 
-Release 1.3 (in development)
-----------------------------
+Release 1.3
+-----------
 
-Release 1.3 is not released: its change has no layout yet (runs/eco-2.rst).
-It adds one interrupt to release 1.2 in the metal layers alone:
+Release 1.3 adds one interrupt to release 1.2 in the metal layers alone:
 ``IRQ_STATUS`` bit 5, ``map_saturated``, with its enable in ``IRQ_ENABLE``
 bit 5 (doc/interface.rst, Register port). It is set when a propagate map
 beat leaves the engine with its entry at ``2^24 - 1``, no later than the
@@ -353,8 +352,41 @@ The outline, pins, pin order, abstract LEF and base layers are release
 1.2's, and ``hubnerite_base_layers.ref`` of both releases is the same. The
 GDS (metal and vias), the netlist, the parasitics, the timing models and
 the scan chain list change. The five spare flops that the change uses keep
-their places in the scan chains, so the chains' lengths and order are
-those of release 1.2. ``make eco-handoff`` will write release 1.3's views into
-build/flow/handoff-map-saturation/. The spares left in each region for the
-next change will be given with the release.
+their places in the scan chains, so the chains' lengths and order are those
+of release 1.2. ``make eco-handoff`` writes release 1.3's views into
+build/flow/handoff-map-saturation/ with their manifest, and their checks
+pass on eco-3's database.
 
+The change uses 58 of the 924 spares. The spares left for the next change,
+by region (eco-3, ``make check-spares``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 15 15
+
+   * - region
+     - islands
+     - used
+     - left
+   * - map output register and propagation engine
+     - c19, c20, c27, c28, c32, c33, c36, c37
+     - 27
+     - 141
+   * - control unit and accumulate stage
+     - c03, c04, c11, c34, c35
+     - 14
+     - 91
+   * - register unit (``clk_reg``)
+     - r00, r01, r02, r03, r04, r05
+     - 17
+     - 109
+   * - every other island
+     - 25 ``clk_core`` islands, all full
+     - 0
+     - 525
+
+Each island holds two SDFH flops, one NAND2, two NOR2, two INV, AOI21,
+OAI21, AOI22, two AO22, XOR2, XNOR2, BUF, four delay cells and two ties.
+Near the output register the NAND2 and both NOR2 of c19, c20, c27, c28,
+c32, c33, c36 and c37 are used, so a next change there reaches to farther
+islands for those kinds.

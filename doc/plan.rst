@@ -891,11 +891,17 @@ scripts/tap_timing.tcl):
      - 3
      - 304.5
      - 56.3
-   * - the unit's clock-gate enable
-     - INVx1
+   * - the unit's clock-gate enable, in its complement ahead of the
+       gate's inverter
+     - AND3x1
      - 1
      - 168.0
      - 170.8
+   * - core reset, one buffer ahead of the engine's tree
+     - BUFx5
+     - 9
+     - 336.3
+     - 152.1
    * - mailbox load, inverted (control unit)
      - BUFx2
      - 18
@@ -932,9 +938,26 @@ gate through its Liberty function). Nets that exist only inverted are bound
 to ports ending in ``_n``. scripts/eco_delta.sh maps the module to the
 island kinds at LVT with every other kind dont_use, pricing each kind by its
 count in an island, and scripts/eco_change.py turns the mapped netlist into
-the stage's change file (``make eco-change``). The change has 59 cells,
-which the stage's second run on route-16 (runs/eco-2.rst) mapped as
-follows:
+the stage's change file (``make eco-change``). Random patterns miss rare
+cases, so ``make eco-change`` then proves the change: scripts/eco_apply.py
+applies it to the released netlist as the stage connects it, and
+scripts/eco_regs_equiv.py proves with Yosys's SAT solver that the next state
+of every register that the change adds or feeds (seven) equals the patched
+RTL's synthesized netlist, with all other registers paired by name. This
+proof refuted the first binding of the register unit's reset (an OA21 that
+also falls on a command write served without credit), which 4,096 random
+patterns had passed (runs/eco-3.rst).
+
+The flop-fed terms of the event (the 24 entry bits, valid, ready and the
+propagate select) form one tree, and the late terms join only at its last
+two gates. In the flow's constraints the clock gate's enable and the core
+reset arrive from the ``rst_core_n`` port through the test-mode bypass,
+about 130 ps before the setup edge at SS, and with the enable at the bottom
+of the tree the event flop missed setup by 315.8 ps. The enable is taken in
+its complement at the AND3 ahead of the gate's inverter, so that the gate's
+INVx1 does not drive the new wire, and the core reset one buffer earlier in
+its tree. The change has 58 cells, which the stage mapped on route-16
+(runs/eco-3.rst) as follows:
 
 .. list-table::
    :header-rows: 1
@@ -945,13 +968,13 @@ follows:
      - other islands
      - total
    * - flops
-     - 0
-     - 3 clk_core, 2 clk_reg
+     - 1 (the event flop)
+     - 2 clk_core, 2 clk_reg
      - 5
    * - NOR2, NAND2, INV
-     - 27
+     - 26
      - 19
-     - 46
+     - 45
    * - AOI21, OAI21, AO22
      - 0
      - 8
@@ -959,17 +982,23 @@ follows:
 
 Ten islands lie within the stage's 50 um of the output register (c19, c20,
 c21, c26, c27, c28, c32, c33, c36, c37), with 10 NAND2, 20 NOR2 and 20 INV.
-The event flop went to c03, by the control unit that its output feeds, so
-the event tree's last gate drives a long wire down to it.
+The tree takes the NAND2 and both NOR2 of eight of them, and the event flop
+sits in c28 beside the tree's last gates, so the long wire is the flop's
+output, which has the next cycle to reach the control unit.
 
 For this change the stage gained declared nets between new cells, and it
-maps new cells in rounds, each after the cells that it joins. Its hold
-repair picks delay cells by master, slowest first, and puts the delay on the
-short path's own branch where the failing pin's setup can't afford it. A
-marker that the router leaves on the change's nets sends every net that it
-names back to the router once more, and an avoid list keeps a change off
-spares that the router can't reach. Both layout runs of release 1.3 stopped
-on such markers (runs/eco-2.rst), so release 1.3 has no layout yet.
+maps new cells in rounds, each after the cells that it joins. A flop maps by
+its input side alone, and cells on paths from a binding marked ``late`` are
+``first`` in the change and map ahead of the rest, next to the late nets.
+Its hold repair picks delay cells by master, slowest first, and puts the
+delay on the short path's own branch where the failing pin's setup can't
+afford it. A marker that the router leaves on the change's nets sends every
+net that it names back to the router once more, with a temporary keep-out
+over a cut marker. Three lists of the change steer the route: spares to
+avoid, pins whose nets lose their wires before the first route (where the
+router stopped with ``DRT-1231`` in earlier runs), and cut keep-outs. A
+preview (``ECO_PREVIEW=1``) maps the change and reports its setup paths with
+placement parasitics in about two minutes, before a route of about 25.
 
 Verification
 ------------

@@ -135,10 +135,20 @@ eco-picture:
 	$(PYTHON_EXE) flow/picture.py $(ECO_VARIANT_RESULTS)/6_final.def $(FLOW_WORK)/eco/$(ECO_PATCH)_used.tsv \
 		$(ECO_PICTURE) routed
 
-# Hand-off views of the ECO's database, beside the release's own
+# Hand-off views of the ECO's database, beside the release's own. A metal-only change keeps the
+# abstract, the pin order and the base-layer reference of the release's views.
 eco-handoff:
 	$(MAKE) --no-print-directory handoff-views handoff-checks FLOW_VARIANT=$(ECO_PATCH) \
 		FLOW_RESULTS=$(ECO_VARIANT_RESULTS) HANDOFF=$(FLOW_WORK)/handoff-$(ECO_PATCH)
+	$(MAKE) --no-print-directory eco-handoff-compare
+.PHONY: eco-handoff-compare
+eco-handoff-compare:
+	@status=0; for view in hubnerite.lef hubnerite_pins.txt hubnerite_base_layers.ref; do \
+		if [ ! -f $(FLOW_WORK)/handoff/$$view ] || [ ! -f $(FLOW_WORK)/handoff-$(ECO_PATCH)/$$view ]; then \
+			echo "eco-handoff-compare: FAILED: $$view is missing from one of the two hand-offs"; status=1; \
+		elif ! cmp -s $(FLOW_WORK)/handoff/$$view $(FLOW_WORK)/handoff-$(ECO_PATCH)/$$view; then \
+			echo "eco-handoff-compare: FAILED: $$view differs from the release's"; status=1; \
+		else echo "eco-handoff-compare: $$view as the release's"; fi; done; exit $$status
 
 # The whole ECO from the release's final database: patched copy, its synthesis, the change file
 # against the committed one, the stage, and eco-checks

@@ -368,3 +368,63 @@ The wire check now reads every shape of every wire.
        term changes no output, since the output register's valid clears at
        the edge where the gate closes; a clear meeting a capture can't be
        forced from the ports. Both are listed as misses in the README
+   * - ``scripts/eco_regs_equiv.py`` (``make eco-regs-equiv-change``,
+       ``make eco-regs-equiv``)
+     - the change with the register unit's reset bound to ``_45178_`` (as
+       committed before eco-3's third run); the pairs with ``status_q`` and
+       ``enable_q`` swapped; a pair naming an instance that the netlist
+       lacks
+     - ``FAIL eco_regs_equiv: the next state of u_regs.irq_status_q[5]
+       differs in a counterexample``; ``... u_regs.irq_enable_q[5] differs
+       ...``; ``FAIL eco_regs_equiv: ... the pairs name instances that it
+       lacks: nosuch``, exit 1 in all three. The first is the real fault
+       that random simulation and the gate-level bench had passed
+       (runs/eco-3.rst)
+   * - ``scripts/eco_apply.py``
+     - the change with one moved pin renamed to an instance that the
+       netlist lacks
+     - ``FAIL eco_apply: line 294: moved pin u_regs.reg_irq_nosuch$_SDFF_PP0_/D
+       is not in the netlist``, exit 1
+   * - ``scripts/eco_nets.py check`` (a miss)
+     - the register unit's reset bound to ``_45178_``, which is
+       ``~reg_reset`` and also falls on a command write served without
+       credit
+     - ``eco_nets: 42 bindings hold on 4096 random patterns``: not caught.
+       The SAT proof above now follows it in ``make eco-change``
+   * - ``scripts/eco_change.py``, ``late`` lines
+     - the bindings with ``late`` naming a port that the added logic lacks
+     - ``FAIL eco_change: late input no_such_port is no bound input port``,
+       exit 1
+   * - ``flow/metal_eco_change.tcl``, ``first`` lines (``make
+       eco-stage-test``)
+     - a ``first`` line naming no new cell; a cell named ``first`` twice
+     - ``line 4: first names no new cell: other``; ``line 3: new cell inv
+       is first already``
+   * - ``flow/eco_markers.tcl``, marker boxes (``make eco-markers-test``)
+     - a copy of eco-2's V5 marker with one coordinate damaged
+       (tests/eco_markers/badbox.rpt)
+     - an error naming the line, ``... does not parse``
+   * - ``make eco-crossing-check``
+     - the check asked about ``saturate_pending_q``, which no crossing
+       entry names; a stage report that does not exist (during a run)
+     - ``eco-crossing-check: FAILED: saturate_pending_q is on
+       spare_c04_01_sdfhx1, which no crossing entry ... names``; ``FAILED:
+       ... eco.txt maps no snapshot_saturated_q``, exit 2 in both
+   * - ``make eco-handoff-compare``
+     - route-16's pin order with a line appended
+     - ``eco-handoff-compare: FAILED: hubnerite_pins.txt differs from the
+       release's``, exit 2
+   * - ``map_saturation`` bench run, command writes with bit 5 set
+     - the new step's check after the first refusal expecting bit 5 clear
+     - ``BENCH FAIL COMMAND writes with map_saturated set, after the first
+       refusal: IRQ_STATUS 0x21, expected map_saturated clear``. Whether
+       the step catches the ``_45178_`` netlist at gate level was not run:
+       that database no longer exists
+   * - ``flow/metal_eco.tcl``, the keep-out and reroute lists
+     - a keep-out on M2; a reroute list naming a pin of no instance (the
+       stage under another flow variant's name, on route-16)
+     - ``FAIL metal_eco: the keep-out list names M2, which is no cut
+       layer``; ``FAIL metal_eco: the reroute list names no_such_inst/SI,
+       which is no connected pin here``, exit 1 in both. The reroute list
+       is read before the first edit but checked after the rewiring, ahead
+       of any route

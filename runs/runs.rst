@@ -200,4 +200,16 @@ route-1 are the flow's own; those of route-2, route-3 and route-5 onwards are si
      - not reached
      - 2 to 3 markers on the change's nets
      - not reached
-
+   * - `eco-3 <eco-3.rst>`_
+     - release 1.3's map-saturation change (58 cells) through the ECO stage
+       on route-16, three runs: the first missed setup at SS by 315.8 ps on
+       the event flop, the second passed the stage but failed equiv and rtl
+       on a wrong reset binding, the third signed off: SIGNOFF PASS
+       hubnerite-map-saturation (29 passed, ``--record``), [frozen] passing,
+       every project check passed
+     - +10.4
+     - 0
+     - +5.5 ps at FF
+     - 0
+     - 0 router markers; DRC and LVS clean beyond the stock markers
+     - 7,999
