@@ -167,5 +167,9 @@ neighbours and keeps the stage's 5 ps margin.
 The picture draws the used spares where the release's picture draws the
 slice registers (``make eco-picture``).
 
-Not checked here: the sign-off's record check compares nothing on this
-run, which wrote the rows; the clean run compares against them.
+The sign-off's record check compared nothing on this run, which wrote the
+rows. ``signoff run signoff/hubnerite-map-saturation.toml --release``, run
+once on the same database afterwards, compared them::
+
+    PASS  record       17 of 17 items passed
+    SIGNOFF PASS hubnerite-map-saturation: 30 passed; not applicable: antenna, rebuilt, levels, faults

@@ -40,7 +40,9 @@ stage's change file, 58 cells on 58 spares, through `make eco-change`.
 The development database is eco-3 (runs/eco-3.rst), the stage on route-16,
 the rebuild of release 1.2 on this machine. Its sign-off under
 signoff/hubnerite-map-saturation.toml ran with `--record`, so
-runs/signoff.csv holds its rows.
+runs/signoff.csv holds its rows, and `signoff run --release` on that
+database, run once, ended `SIGNOFF PASS hubnerite-map-saturation: 30
+passed`, its record check 17 of 17.
 
 | figure | release 1.2 (route-15, route-16) | release 1.3 (eco-3) |
 |---|---|---|
