@@ -355,7 +355,7 @@ the scan chain list change. The five spare flops that the change uses keep
 their places in the scan chains, so the chains' lengths and order are those
 of release 1.2. ``make eco-handoff`` writes release 1.3's views into
 build/flow/handoff-map-saturation/ with their manifest, and their checks
-pass on eco-3's database.
+pass on eco-3's database and in the clean run route-17.
 
 The change uses 58 of the 924 spares. The spares left for the next change,
 by region (eco-3, ``make check-spares``):

@@ -213,3 +213,17 @@ route-1 are the flow's own; those of route-2, route-3 and route-5 onwards are si
      - 0
      - 0 router markers; DRC and LVS clean beyond the stock markers
      - 7,999
+   * - `route-17 <route-17.rst>`_
+     - clean ``make signoff`` from a fresh clone of commit abc88dd with no
+       build folder: release 1.2 rebuilt and signed off (SIGNOFF PASS
+       hubnerite, 29 passed, record 17 of 17), then release 1.3 through
+       the stage (SIGNOFF PASS hubnerite-map-saturation, 30 passed, record
+       17 of 17); every project check of both passed, netlists equal to
+       route-16's and eco-3's
+     - +10.0 (1.2), +10.4 (1.3)
+     - 0
+     - +6.9 / +5.5 ps at FF
+     - 0
+     - 0 router markers in the stage; DRC and LVS clean beyond the stock
+       markers
+     - 7,999

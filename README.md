@@ -18,8 +18,11 @@ Release 1.3 adds a map-saturation interrupt to release 1.2 as a metal-only
 change on its spare cells. Its development database, run eco-3, ended
 `SIGNOFF PASS hubnerite-map-saturation: 29 passed` with `[frozen]` keeping
 release 1.2's base layers, pins, outline and ports, and every project check
-passed on it (runs/eco-3.rst). Its clean run is reported in the release 1.3
-section below.
+passed on it (runs/eco-3.rst). The clean run route-17, a fresh clone of
+commit abc88dd with an empty build folder, rebuilt release 1.2 and then
+release 1.3 in one `make signoff` and ended `signoff: passed`, with SIGNOFF
+PASS and the record check for both configurations (runs/route-17.rst).
+Release 1.3 is signed off.
 
 ![routed layout, run route-15](runs/route-15.png)
 
@@ -65,17 +68,19 @@ figures are route-16's.
 Targets of release 1.3 against release 1.2:
 
 - SIGNOFF PASS for `hubnerite-map-saturation` with `[frozen]` keeping
-  `base_layers`, `pins`, `outline` and `ports`: met on eco-3
+  `base_layers`, `pins`, `outline` and `ports`, and SIGNOFF PASS for
+  `hubnerite` in the same `make signoff`: met in route-17
 - setup at SS and hold at FF met in both modes: met (sign-off's slack
   check, 36 of 36 items)
 - every touched path keeps the 10 ps setup margin at SS: met, the worst
   through a tapped net is 135.2 ps and the block's worst path (10.4 ps) is
   not one the change touches
 - standard-cell power at most 19.40 mW: 19.13 mW (met)
-- every project check of release 1.2 on both databases: met on eco-3
-  (`make eco-checks`: floorplan, slices, spares with the used ones
-  allowed, four-state, shift through all 17 chains, chain list, targets,
-  power table, hand-off views and their checks), and on route-16
+- every project check of release 1.2 on both databases: met on eco-3 and
+  again in route-17 (`make eco-checks`: floorplan, slices, spares with the
+  used ones allowed, four-state, shift through all 17 chains, chain list,
+  targets, power table, hand-off views and their checks), and on route-16
+  and route-17's release 1.2 database
 - release 1.2's open items (hold buffer groups, setup reserve, SRAM clock
   leads) are base-layer matters that a metal-only change can't touch, and
   stay listed as they were
@@ -113,8 +118,15 @@ eco-layout ECO_PREVIEW=1` maps the change and reports its setup paths with
 placement parasitics in about two minutes, without routing. `make signoff`
 signs off release 1.2 and then runs `make eco-signoff`.
 
-Release 1.3 is rebuilt by `make signoff` from this commit with an empty
-build folder. Release 1.2 alone is rebuilt by checking out commit 1c6814a
+The clean run route-17 (runs/route-17.rst) ran `make signoff HUB_RUN=route-17`
+from a fresh clone of commit abc88dd with an empty build folder, on 8
+threads: `SIGNOFF PASS hubnerite: 29 passed` and `SIGNOFF PASS
+hubnerite-map-saturation: 30 passed`, both with the record check 17 of 17,
+every project check of both databases passed, and its netlists and stage
+report equal to route-16's and eco-3's. It took 2 h 13 min.
+
+Release 1.3 is rebuilt by checking out commit abc88dd and running `make
+signoff HUB_RUN=route-17` with an empty build folder. Release 1.2 alone is rebuilt by checking out commit 1c6814a
 and running `make signoff HUB_RUN=route-15` with an empty build folder,
 release 1.1 from commit 709cd28 (`HUB_RUN=route-13`), and release 1.0 from
 commit edbe36e.
