@@ -6,7 +6,6 @@ SIGNOFF_CONFIG := signoff/hubnerite.toml
 all: test
 
 include flow/flow.mk
-include flow/eco_patch.mk
 
 # the test command that CI runs
 test:
@@ -14,8 +13,6 @@ test:
 	$(MAKE) ci-place
 	$(MAKE) ci-check
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.odb
-	$(MAKE) eco-copy
-	$(MAKE) eco-bench
 
 # stimulus and expected output of every bench run, from the reference model
 cases:

@@ -73,7 +73,8 @@
       "+case=saturate",
       "+case=ties",
       "+case=narrow",
-      "+case=slot_reuse"
+      "+case=slot_reuse",
+      "+case=map_saturation"
     ]
   },
   "spec": "doc/plan.rst",

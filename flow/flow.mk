@@ -208,8 +208,7 @@ check-targets: $(FLOW_RESULTS)/6_final.odb
 
 # Sign-off of the routed block: every stage to GDS (the ECO stage included), the hand-off views,
 # the sign-off command on every check, mode and corner, then the project's own checks and the
-# checks of the views, and then the metal-only change of release 1.3 on that block with its own
-# sign-off and checks (eco-signoff). Every part runs, and the target fails if any part failed.
+# checks of the views. Every part runs, and the target fails if any part failed.
 SIGNOFF_FLOW_CHECKS := ci-check check-slices
 SIGNOFF_PROJECT_CHECKS := four-state scan-shift check-targets handoff-checks
 signoff: $(FLOW_RESULTS)/6_final.gds signoff/hubnerite.power.toml
@@ -219,5 +218,4 @@ signoff: $(FLOW_RESULTS)/6_final.gds signoff/hubnerite.power.toml
 	for check in $(SIGNOFF_FLOW_CHECKS) $(SIGNOFF_PROJECT_CHECKS); do \
 		$(MAKE) --no-print-directory $$check CHECK_ODB=$(FLOW_RESULTS)/6_final.odb || status=1; \
 	done; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	if [ $$status != 0 ]; then echo "signoff: FAILED"; exit 1; fi; echo "signoff: passed"

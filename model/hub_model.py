@@ -9,6 +9,7 @@ PAD_Y = 8
 SEARCH_DX = range(-16, 16)
 SEARCH_DY = range(-8, 8)
 MAP_MAX = (1 << 24) - 1
+ROUND_CYCLES = 60
 NO_INTER_COST = 0x7FFF
 SUMS_WORDS = 64
 
@@ -272,6 +273,37 @@ def propagate_frame(records, source_map, reference_map, ref_index, width, height
     return updated
 
 
+# Map saturation interrupt
+
+def ceiling_entries(updated_map):
+    """Raster indices of the entries that leave the propagation engine at the ceiling."""
+    return [index for index, entry in enumerate(updated_map) if entry == MAP_MAX]
+
+
+def mailbox_cycle(pending, event, load):
+    """(bit 25 of the snapshot loaded in this cycle, None without a load; the pending flag after)."""
+    if load:
+        return pending or event, False
+    return None, pending or event
+
+
+def mailbox_snapshots(pending, events, loads):
+    """Bit 25 of every snapshot over cycles that each may bring an event and a snapshot load."""
+    bits = []
+    for event, load in zip(events, loads):
+        bit, pending = mailbox_cycle(pending, event, load)
+        if bit is not None:
+            bits.append(bit)
+    return bits, pending
+
+
+@dataclass(frozen=True)
+class MapSaturation:
+    entries: tuple
+    snapshots: tuple
+    raised: bool
+
+
 # Decision
 
 def order_references(words):
@@ -353,6 +385,10 @@ class Engine:
 
     def __init__(self):
         self.sums = [None] * SUMS_WORDS
+        self.pending = False
+
+    def core_reset(self):
+        self.pending = False
 
     def search(self, slot, current, references, distances, lam):
         if len(references) > 4 or len(distances) < len(references):
@@ -364,6 +400,16 @@ class Engine:
 
     def propagate(self, records, source_map, reference_map, ref_index, width, height):
         return propagate_frame(records, source_map, reference_map, ref_index, width, height)
+
+    def map_saturation(self, updated_map):
+        """Events of one propagate job's map, one beat a cycle, through snapshots loaded at least
+        every ROUND_CYCLES cycles and once more after the job, and whether the captures raise
+        map_saturated."""
+        entries = tuple(ceiling_entries(updated_map))
+        events = [entry == MAP_MAX for entry in updated_map] + [False]
+        loads = [(n + 1) % ROUND_CYCLES == 0 for n in range(len(updated_map))] + [True]
+        bits, self.pending = mailbox_snapshots(self.pending, events, loads)
+        return MapSaturation(entries, tuple(bits), any(bits))
 
     def slot_words(self, slot):
         packed = self.sums[4 * slot:4 * slot + 4]

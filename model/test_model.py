@@ -85,6 +85,47 @@ check("small propagate", hub.propagate_frame(records, source, reference, 0, 2, 2
 check("small propagate, reference 1", hub.propagate_frame(records, source, reference, 1, 2, 2),
       [5841, 0, 0, 0xFFFFF0])
 
+# Map saturation events (Hubnerite-LA interface, Map saturation interrupt). In the small
+# propagate above only entry (1, 1) leaves at the ceiling, by the clamp.
+check("clamped entry", hub.ceiling_entries([7, 0, 149, 0xFFFFFF]), [3])
+check("no entry at the ceiling", hub.ceiling_entries([0xFFFFFE, 0x7FFFFF, 0xFEFFFF, 0]), [])
+
+# 2^24 - 2 plus a part of 1 reaches the ceiling exactly. Block (0, 0) has I = 1, E = 0 and
+# P = 0, so amount = floor(1 * 1 / 1) = 1, one part of weight 64 onto (1, 0) by vector (8, 0).
+records = [hub.CostRecord(intra=1, best_cost=0, best_ref=0, mv_x=8, mv_y=0, inter_valid=True),
+           hub.CostRecord(intra=900)]
+updated = hub.propagate_frame(records, [0, 0], [5, 0xFFFFFE], 0, 2, 1)
+check("exact ceiling", updated, [5, 0xFFFFFF])
+check("exact ceiling event", hub.ceiling_entries(updated), [1])
+
+# An entry loaded at the ceiling and left untouched is an event too.
+updated = hub.propagate_frame([hub.CostRecord(intra=900)] * 2, [0, 0], [0xFFFFFF, 0xFFFFFE], 0, 2, 1)
+check("untouched ceiling event", hub.ceiling_entries(updated), [0])
+
+# The pending flag: an event goes into the next snapshot, or into the snapshot loaded in its
+# own cycle, and into no other.
+check("event before a load", hub.mailbox_snapshots(False, [True, False, False], [False, False, True]),
+      ([True], False))
+check("event in the load cycle", hub.mailbox_snapshots(False, [False, True], [False, True]), ([True], False))
+check("event after a load", hub.mailbox_snapshots(False, [True, True, False], [True, False, True]),
+      ([True, True], False))
+check("one snapshot an event", hub.mailbox_snapshots(False, [True, False, False, False], [True, False, True, False]),
+      ([True, False], False))
+check("pending until the next load", hub.mailbox_snapshots(False, [True, False], [False, False]), ([], True))
+check("pending from before", hub.mailbox_snapshots(True, [False, False], [False, True]), ([True], False))
+check("no events", hub.mailbox_snapshots(False, [False] * 4, [True, False, True, True]), ([False] * 3, False))
+
+# A job's events raise map_saturated through its snapshots; a core reset drops the flag.
+engine = hub.Engine()
+first = engine.map_saturation([hub.MAP_MAX] * 127 + [0])
+check("engine, 127 events", (len(first.entries), first.raised, len(first.snapshots)), (127, True, 3))
+second = engine.map_saturation([0, 0xFFFFFE])
+check("engine, no event", (second.entries, second.raised, engine.pending), ((), False, False))
+engine.pending = True
+engine.core_reset()
+third = engine.map_saturation([0xFFFFFE, 0])
+check("engine, reset drops the flag", third.raised, False)
+
 # Cost record: intra 31, best_cost 100, best_ref 2, vector (-3, 5), inter_valid.
 # 31 | 100 << 14 | 2 << 29 | 61 << 31 | 5 << 37 | 1 << 42
 # = 0x1F + 0x190000 + 0x40000000 + 0x1E80000000 + 0xA000000000 + 0x40000000000

@@ -20,6 +20,7 @@ module hub_ctrl
     input  logic        status_acknowledge,
 
     input  logic        protocol_error,
+    input  logic        map_saturated,
 
     output logic        load_valid,
     output job_t        load_job,
@@ -225,8 +226,15 @@ module hub_ctrl
     end
 
     // status mailbox
+    // The snapshot loads in one cycle of each handshake round. A saturation
+    // event waits in saturate_pending_q until that cycle, so every event goes
+    // into exactly one snapshot.
     logic        status_request_q;
-    logic [24:0] status_snapshot_q;
+    logic        snapshot_load;
+    logic        saturate_pending_q;
+    logic [25:0] status_snapshot_q;
+
+    assign snapshot_load = !status_request_q && !status_acknowledge_sync;
 
     always_ff @(posedge clk) begin
         if (reset) begin
@@ -237,12 +245,20 @@ module hub_ctrl
     end
 
     always_ff @(posedge clk) begin
-        if (!status_request_q && !status_acknowledge_sync) begin
-            status_snapshot_q <= {entry_valid_q[0], error_count_q, done_count_q};
+        if (reset) begin
+            saturate_pending_q <= 1'b0;
+        end else begin
+            saturate_pending_q <= (saturate_pending_q | map_saturated) & !snapshot_load;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (snapshot_load) begin
+            status_snapshot_q <= {saturate_pending_q | map_saturated, entry_valid_q[0], error_count_q, done_count_q};
         end
     end
 
     assign status_request = status_request_q;
-    assign status_payload = {7'd0, status_snapshot_q};
+    assign status_payload = {6'd0, status_snapshot_q};
 
 endmodule

@@ -29,7 +29,9 @@ module hub_propagate
     output logic [63:0]      map_data,
     output logic             map_row_last,
     output logic             map_job_last,
-    input  logic             map_ready
+    input  logic             map_ready,
+
+    output logic             map_saturated
 );
 
     localparam int QUEUE_DEPTH = 2;
@@ -710,6 +712,21 @@ module hub_propagate
             map_entry_q <= half_q ? buffer_head[47:24] : buffer_head[23:0];
         end
     end
+
+    // saturation event
+    // An entry at the ceiling counts as its beat moves. The flop runs on the
+    // ungated clock, so the gate's enable keeps a stopped cycle from counting.
+    logic map_saturated_q;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            map_saturated_q <= 1'b0;
+        end else begin
+            map_saturated_q <= map_valid_q & map_ready & (active_q | exec_start) & (&map_entry_q);
+        end
+    end
+
+    assign map_saturated = map_saturated_q;
 
     assign map_valid    = map_valid_q;
     assign map_data     = {40'd0, map_entry_q};

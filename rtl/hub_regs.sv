@@ -45,6 +45,7 @@ module hub_regs
     localparam int IRQ_COMMAND_REFUSED   = 2;
     localparam int IRQ_COMMAND_CANCELLED = 3;
     localparam int IRQ_CORE_RESET        = 4;
+    localparam int IRQ_MAP_SATURATED     = 5;
 
     localparam logic [1:0] REFUSE_NO_CREDIT   = 2'd1;
     localparam logic [1:0] REFUSE_NOT_READY   = 2'd2;
@@ -106,7 +107,7 @@ module hub_regs
     logic [2:0]  ref_count_q;
     logic [1:0]  ref_index_q;
     logic [15:0] distances_q;
-    logic [4:0]  irq_enable_q;
+    logic [5:0]  irq_enable_q;
 
     always_ff @(posedge clk) begin
         if (reset) begin
@@ -123,7 +124,7 @@ module hub_regs
         end else if (serve_write) begin
             case (reg_addr)
                 ADDRESS_IRQ_ENABLE: begin
-                    irq_enable_q <= reg_wdata[4:0];
+                    irq_enable_q <= reg_wdata[5:0];
                 end
                 ADDRESS_LAMBDA: begin
                     lambda_q <= reg_wdata[7:0];
@@ -260,9 +261,9 @@ module hub_regs
     // The first capture after a register reset only loads the counts, since
     // there is no earlier one to compare with.
     logic       core_ready_seen_q;
-    logic [4:0] irq_event;
-    logic [4:0] irq_clear;
-    logic [4:0] irq_status_q;
+    logic [5:0] irq_event;
+    logic [5:0] irq_clear;
+    logic [5:0] irq_status_q;
     logic [1:0] refuse_reason_q;
     logic       reg_irq_q;
 
@@ -272,7 +273,9 @@ module hub_regs
     assign irq_event[IRQ_COMMAND_CANCELLED] = cancel;
     assign irq_event[IRQ_CORE_RESET]        = core_ready_seen_q && !core_ready_sync;
 
-    assign irq_clear = (serve_write && (reg_addr == ADDRESS_IRQ_STATUS)) ? reg_wdata[4:0] : 5'd0;
+    assign irq_event[IRQ_MAP_SATURATED] = status_capture && status_seen_q && status_payload[25];
+
+    assign irq_clear = (serve_write && (reg_addr == ADDRESS_IRQ_STATUS)) ? reg_wdata[5:0] : 6'd0;
 
     always_ff @(posedge clk) begin
         if (reset) begin
@@ -307,8 +310,8 @@ module hub_regs
         case (reg_addr)
             ADDRESS_ID:             read_value = ID_VALUE;
             ADDRESS_STATUS:         read_value = status_word;
-            ADDRESS_IRQ_STATUS:     read_value = {27'd0, irq_status_q};
-            ADDRESS_IRQ_ENABLE:     read_value = {27'd0, irq_enable_q};
+            ADDRESS_IRQ_STATUS:     read_value = {26'd0, irq_status_q};
+            ADDRESS_IRQ_ENABLE:     read_value = {26'd0, irq_enable_q};
             ADDRESS_LAMBDA:         read_value = {24'd0, lambda_q};
             ADDRESS_KEEP_THRESHOLD: read_value = {24'd0, threshold_q};
             ADDRESS_GEOMETRY:       read_value = {16'd0, height_q, width_q};

@@ -100,6 +100,7 @@ module hubnerite #(
     logic exec_start;
     logic exec_done;
     logic protocol_error;
+    logic map_saturated;
 
     hub_ctrl u_ctrl (
         .clk                 (clk_core),
@@ -113,6 +114,7 @@ module hubnerite #(
         .status_payload      (status_payload),
         .status_acknowledge  (status_acknowledge),
         .protocol_error      (protocol_error),
+        .map_saturated       (map_saturated),
         .load_valid          (load_valid),
         .load_job            (load_job),
         .load_start          (load_start),
@@ -253,7 +255,8 @@ module hubnerite #(
         .map_data         (map_data),
         .map_row_last     (map_row_last),
         .map_job_last     (map_job_last),
-        .map_ready        (map_ready)
+        .map_ready        (map_ready),
+        .map_saturated    (map_saturated)
     );
 
     // decision
