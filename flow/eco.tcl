@@ -50,7 +50,8 @@ proc hub_flavour {master step} {
 }
 
 # Standard cells of a path's data part, the launching register included
-# Spare cells keep their master and flavour. The path's pins run from the endpoint back through the launch clock's tree, so the walk stops
+# Spares and synchronizer stages keep their master and flavour (hub_keeps_flavour). The path's
+# pins run from the endpoint back through the launch clock's tree, so the walk stops
 # at the launching register's clock pin or at an input port.
 proc hub_path_cells {path_end} {
     set cells {}
@@ -59,7 +60,7 @@ proc hub_path_cells {path_end} {
         if {$cell eq ""} break
         set inst [sta::sta_to_db_inst $cell]
         if {$inst ne "NULL" && ![[$inst getMaster] isBlock] && ![string match ICG* [[$inst getMaster] getName]]
-            && ![string match spare_* [$inst getName]] && $inst ni $cells} {
+            && ![hub_keeps_flavour [$inst getName]] && $inst ni $cells} {
             lappend cells $inst
         }
         if {[get_property $pin is_register_clock]} break
@@ -150,7 +151,7 @@ foreach pin $violators {
     if {$net eq ""} continue
     foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
         set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
-        if {$inst eq "NULL" || [string match spare_* [$inst getName]]} continue
+        if {$inst eq "NULL" || [hub_keeps_flavour [$inst getName]]} continue
         set faster [hub_flavour [$inst getMaster] 1]
         if {$faster ne ""} {
             hub_swap $inst $faster

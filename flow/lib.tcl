@@ -230,6 +230,20 @@ proc hub_no_chain_end {domains} {
     return $excluded
 }
 
+# Cells whose threshold-voltage flavour no swap may change
+# Spares keep the flavour that their islands were sized with. The stages of the two-flop
+# synchronizers keep synthesis's LVT: their resolution time within one cycle sets the MTBF, and
+# the first stage's near-full cycle of slack would make it the recovery's first candidate.
+proc hub_keeps_flavour {name} {
+    foreach pattern {spare_* u_regs.u_sync.stage_q* u_ctrl.u_sync.stage_q* u_core_reset.stage_q*
+        u_reg_reset.stage_q*} {
+        if {[string match $pattern $name]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # Base layers of a block: every instance with its master, place, orientation and status, fill and
 # taps included, one sorted line each. A metal-only change leaves this list exactly as it was.
 proc hub_base_layers {} {

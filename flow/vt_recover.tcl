@@ -215,7 +215,7 @@ proc recover_clock_cells {} {
 }
 
 # Candidates
-# Spare cells keep their flavour.
+# Spares and synchronizer stages keep their flavour (hub_keeps_flavour).
 set clock_cells [recover_clock_cells]
 set candidates {}
 set original [dict create]
@@ -223,7 +223,7 @@ foreach cell [sta::network_leaf_instances] {
     set inst [sta::sta_to_db_inst $cell]
     set master [$inst getMaster]
     if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]
-        || [dict exists $clock_cells [$inst getName]] || [string match spare_* [$inst getName]]} continue
+        || [dict exists $clock_cells [$inst getName]] || [hub_keeps_flavour [$inst getName]]} continue
     if {[hub_flavour $master -1] eq ""} continue
     lappend candidates $cell
     dict set original $cell [$master getName]

@@ -86,9 +86,11 @@ module hub_stream_in
         end
     end
 
-    // The handshake is resolved behind the pin flops, so no pin sees a gate.
+    // The handshake is resolved behind the pin flops. tready alone passes a gate: the
+    // synchronized reset drops it in the cycle before the reset clears the pin registers,
+    // so no beat is taken at that edge and then lost.
     assign pin_beat = pin_valid_q & pin_ready_q;
-    assign s_axis_tready = ready_q;
+    assign s_axis_tready = ready_q & ~reset;
 
     // skid buffer
     beat_t [1:0] skid_q;
