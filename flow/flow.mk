@@ -206,11 +206,28 @@ scan-shift: $(GATE_ODB)
 check-targets: $(FLOW_RESULTS)/6_final.odb
 	python3 scripts/check_targets.py $(FLOW_REPORTS)/6_final_summary.txt $(FLOW_REPORTS)/6_clock_tree.txt
 
+# Synchronizer stages at the flavour that synthesis gave them, and the same check on a copy of the
+# final netlist with the first core reset stage one flavour away, which it must fail
+SYNC_NETLIST ?= $(FLOW_RESULTS)/6_final.v
+.PHONY: check-sync-flavour check-sync-flavour-damage
+check-sync-flavour: $(FLOW_RESULTS)/6_final.odb
+	python3 scripts/check_sync_flavour.py $(FLOW_RESULTS)/1_2_yosys.v $(SYNC_NETLIST) $(FLOW_REPORTS)/sync_flavour.tsv
+check-sync-flavour-damage: $(FLOW_RESULTS)/6_final.odb
+	@mkdir -p $(FLOW_WORK)/damage
+	sed -E '/u_core_reset\.stage_q\[0\]/ s/^( *[A-Za-z0-9]+_ASAP7_75t_)(L|SL) /\1R /; t; /u_core_reset\.stage_q\[0\]/ s/^( *[A-Za-z0-9]+_ASAP7_75t_)R /\1L /' \
+		$(FLOW_RESULTS)/6_final.v > $(FLOW_WORK)/damage/sync_flavour.v
+	@if cmp -s $(FLOW_RESULTS)/6_final.v $(FLOW_WORK)/damage/sync_flavour.v; then \
+		echo "check-sync-flavour-damage: FAILED: no core reset stage to change"; exit 1; fi
+	@if python3 scripts/check_sync_flavour.py $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_WORK)/damage/sync_flavour.v; then \
+		echo "check-sync-flavour-damage: FAILED: the check passed a netlist with a stage one flavour away"; exit 1; fi
+	@echo "check-sync-flavour-damage: the check failed the damaged copy, as it must"
+
 # Sign-off of the routed block: every stage to GDS (the ECO stage included), the hand-off views,
 # the sign-off command on every check, mode and corner, then the project's own checks and the
 # checks of the views. Every part runs, and the target fails if any part failed.
 SIGNOFF_FLOW_CHECKS := ci-check check-slices
-SIGNOFF_PROJECT_CHECKS := four-state scan-shift check-targets handoff-checks
+SIGNOFF_PROJECT_CHECKS := four-state scan-shift check-targets check-sync-flavour check-sync-flavour-damage \
+	handoff-checks
 signoff: $(FLOW_RESULTS)/6_final.gds signoff/hubnerite.power.toml
 	@status=0; \
 	$(MAKE) --no-print-directory handoff-views || status=1; \

@@ -36,14 +36,17 @@ foreach library [set ::env([string toupper $view_corner]_LIB_FILES)] {
 }
 
 # Reference arrivals
-# The port budgets count from the register that at_mean_arrival chose for each clock.
+# The port budgets count from the register pin that the delivered SDC names for each clock.
+set input [open $handoff/hubnerite_func.sdc r]
+set sdc_text [read $input]
+close $input
 foreach clock [all_clocks] {
     set name [get_name $clock]
-    set reference [lsearch -inline -glob [array names ::clock_arrival::chosen] "$name,*"]
-    if {$reference eq ""} {
-        error "check_timing_flat: no reference register for $name"
+    set pattern [format {\[list -clock %s -reference_pin \[get_pins \{([^\}]+)\}\]\]} $name]
+    if {![regexp $pattern $sdc_text -> reference]} {
+        error "check_timing_flat: hubnerite_func.sdc names no reference register for $name"
     }
-    set pin $::clock_arrival::chosen($reference)
+    set pin [get_pins $reference]
     puts $output [join [list clock $name [get_full_name $pin] \
         [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]] "\t"]
 }

@@ -49,7 +49,10 @@ set latency_free {rst_core_n rst_reg_n}
 # setup at the chip and the FF view for hold, and the outputs of each are judged on that side only.
 set unjudged_output_check [dict get {ss hold ff setup} $tag]
 
-foreach path [list $handoff/hubnerite.v $model_file $handoff/hubnerite_func.sdc $folder/timing_${tag}_flat.tsv] {
+# The wrapper reads the flow's functional SDC, whose helper binds the budgets to the model's clock
+# pin. The delivered SDC names a register inside the block, which the wrapper doesn't have.
+set model_sdc constraints/func.sdc
+foreach path [list $handoff/hubnerite.v $model_file $model_sdc $folder/timing_${tag}_flat.tsv] {
     if {![file exists $path]} {
         fail_input "$path is missing"
     }
@@ -139,12 +142,12 @@ read_verilog $wrapper
 link_design hubnerite_wrapper
 
 # Constraints
-# The functional SDC is read as it stands. Its driving cells stay, so that each input of the model
+# The flow's functional SDC is read as it stands. Its driving cells stay, so that each input of the model
 # sees the slew and drive delay that the flat block's port sees, and so that the clock reaches the
 # model's pin through the same driver. The SDC's derates apply to the model's delay arcs as to any
 # cell, but not to its setup and hold constraints. The SRAM derates find no cell in the wrapper.
 set ::clock_tree_built 1
-read_sdc $handoff/hubnerite_func.sdc
+read_sdc $model_sdc
 
 # Reference shift
 # In the flat block the budgets count from a register near the mean clock arrival. The model has
