@@ -23,8 +23,8 @@ those of design.json.
        and 180 writes in 120 cycles. A divider that never stalls collides on
        the ports or drops parts.
      - A parts queue ahead of the accumulate stage arbitrates the ports and
-       stalls the divider input. The walk is budgeted at one to two cycles a
-       block.
+       stalls the divider input. The walk is budgeted at up to three cycles a
+       block, about 24,600 cycles for a 4K frame.
      - ``case=saturate``: every block of one frame moves by one vector with
        an odd target column, with the output stream throttled
    * - DR-2
@@ -121,8 +121,8 @@ those of design.json.
      - low
      - An odd left target column costs two words in one macro, and drains and
        loads share the ports, so a propagate job is not bound by its input.
-     - The budget gives one to two cycles a block and derives the walk
-       figures from it.
+     - The budget gives up to three cycles a block (about 24,600 cycles for a
+       4K frame) and derives the walk figures from it.
      - ``FIGURE propagate_block_cycles`` of ``case=workload`` (worst
        propagate job of the run, in cycles a block)
    * - R2-1

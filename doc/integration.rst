@@ -43,7 +43,8 @@ are not kept in the repository.
    * - ``hubnerite.v``
      - the scan-inserted final netlist
    * - ``hubnerite_func.sdc``, ``hubnerite_shift.sdc``
-     - the block's constraints in each mode
+     - the block's constraints in each mode, for timing the flat block from
+       ``hubnerite.v`` and a SPEF
    * - ``hubnerite_scan_chains.tsv``
      - every chain's flops in shift order, with each chain's clock
    * - ``hubnerite_pins.txt``
@@ -61,6 +62,22 @@ head of each pin. Use ``hubnerite_ss.lib`` for setup and
 ``hubnerite_ff.lib`` for hold, and apply the chip's derates to the model as
 to any cell, as the check of the views does. The largest bands in release
 1.0 (route-6) were 41 ps on an input's setup (``reg_addr[7]``), 38 ps on an input's hold (``reg_addr[0]``) and 12 ps on an output's clock-to-output delay at SS, and 27, 22 and 17 ps at FF.
+
+The delivered SDCs read in a plain STA session with the kit's Liberty, the
+netlist and a SPEF, and need nothing of the flow. Their port budgets count
+from the clock pin of one named register of each clock, given by
+``-reference_pin``. It is the register whose clock arrival was nearest the
+mean of its clock's registers at SS and FF in the final layout, and a comment
+beside it gives that mean. At the chip the budgets therefore still count from
+the block's own tree, wherever the chip's clock tree puts its mean. The files
+also assume what the block was closed with: the clocks defined on the
+``clk_core`` and ``clk_reg`` ports, a BUFx4 driving every input and 10 fF on
+every output, 5% early and late derates on cells and wires (10% on the
+SRAMs), and the case values of ``scan_en`` and ``test_mode`` for the mode.
+A chip session that defines its own clocks and loads replaces those lines.
+The flow signs the block off with its own copies, which take the reference
+from the registers of each session, one corner at a time, so sign-off's
+reference can be another register within a few ps of the same mean.
 
 The reset inputs ``rst_core_n`` and ``rst_reg_n`` are timed inside the block
 by ``set_max_delay 1000 -ignore_clock_latency`` from the reset source, which
@@ -158,9 +175,14 @@ mean arrival below, which the timing models include in their arcs.
      - 65.9 ps
 
 ``rst_core_n`` and ``rst_reg_n`` are active low and are synchronized inside
-the block, each by two flip-flops in its own domain, so a reset takes effect
-at the second rising clock edge after the pin falls and ends at the second
-after it rises. Each must be held low for at least four cycles of its own
+the block, each by two flip-flops in its own domain. The synchronized reset
+rises at the second rising clock edge after the pin falls, so the domain's
+registers take their reset values at the third, and falls at the second edge
+after the pin rises, so the third edge after the rise is the first at which
+the domain runs. A request held across a register reset is sampled there and
+acknowledged at the next edge. From the third edge after the fall no port of
+the domain accepts a transfer, since ``s_axis_tready`` falls with the
+synchronized core reset. Each must be held low for at least four cycles of its own
 clock, and both are applied at power-up. A reset of one domain alone is
 allowed at any time, with the outcomes given in the interface specification
 (Resets of one domain alone). The host software must keep the interface
@@ -176,7 +198,9 @@ Timing at the boundary
 
 Both streams take 400 ps of the 1,000 ps period outside the block, in and
 out, and the register port 2.5 ns of its 5 ns period. Every stream input is
-registered at the pin, and every output is driven from a flip-flop. The
+registered at the pin, and every output but ``s_axis_tready`` is driven from
+a flip-flop. ``s_axis_tready`` passes one AND gate with the synchronized core
+reset after its flip-flop. The
 budgets count from the mean clock arrival above, and the port registers lie
 within 39.3 ps of it at every corner (sign-off allows 50 ps on ``clk_core``). The block
 was closed to these budgets with a BUFx4 driving each input and 10 fF on

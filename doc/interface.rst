@@ -120,7 +120,9 @@ Ports
      - south
      - scan chain outputs; tied low in the RTL and connected by scan insertion
 
-Every output is driven from a flip-flop. Both streams follow AXI4-Stream: a
+Every output but ``s_axis_tready`` is driven from a flip-flop.
+``s_axis_tready`` is its flip-flop gated by the synchronized core reset (see
+Clocks and resets). Both streams follow AXI4-Stream: a
 beat moves on a rising edge of ``clk_core`` at which ``tvalid`` and ``tready``
 are both high, and ``tvalid``, once high, stays high with its beat unchanged
 until the beat moves. ``s_axis_tready`` may rise and fall at any time.
@@ -130,14 +132,22 @@ Clocks and resets
 
 ``clk_core`` runs the whole datapath and both streams. ``clk_reg`` runs only
 the register file. Each reset pin is synchronized in its own domain by two
-flip-flops, so a reset takes effect at the second rising edge of its clock
-after the pin falls, and ends at the second rising edge after the pin rises.
+flip-flops. The synchronized reset rises at the second rising edge of its
+clock after the pin falls, so the domain's registers take their reset values
+at the third. It falls at the second edge after the pin rises, so the third
+edge after the rise is the first at which the domain runs. A request held
+across a register reset is sampled there and acknowledged at the next edge.
 Both resets must be held low for at least four cycles of their own clock. In
 ``test_mode`` the pins drive the resets directly.
 
-At power-up both resets are applied. Until a domain's reset has ended, none
-of that domain's outputs is meaningful, and none of its ports accepts a
-transfer.
+At power-up both resets are applied. From the third edge after the pin falls
+until the domain runs again, none of the domain's ports accepts a transfer,
+and none of its outputs is meaningful. ``s_axis_tready`` falls with the
+synchronized core reset, in the cycle before the third edge, so no input beat
+moves at that edge. Two transfers can still complete at the third edge: a
+beat that ``m_axis`` offered before the reset, which carries data from before
+it, and the acknowledge of a register request that the port sampled at the
+second edge of ``clk_reg``, which was served before the register reset acts.
 
 Register port
 -------------
@@ -227,7 +237,9 @@ input stream breaks a rule of Input stream, ``command_refused`` and
 register domain sees the core go into reset. When an event and a write of 1
 to the same bit meet in one cycle, the bit stays set. ``done_count``,
 ``busy``, ``credits`` and the ``job_done`` and ``protocol_error`` events follow
-the core with a delay of up to 12 cycles of ``clk_reg``.
+the core with a delay of up to 12 cycles of ``clk_reg``. Whether power-up sets
+``core_reset`` is left open, so the host clears ``IRQ_STATUS`` before it
+enables interrupts.
 
 Map saturation interrupt (release 1.3)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -272,8 +284,7 @@ shown them.
 Resets and clock gating:
 
 - A core reset alone clears the pending flag and does not set
-  ``map_saturated``. Events that the register domain has not captured when
-  the core reset begins may be lost.
+  ``map_saturated`` (see Resets of one domain alone).
 - A register reset alone clears ``map_saturated`` and its enable. The first
   capture after the reset raises no event, as for ``job_done``, so the events
   in its snapshot are lost. That snapshot is the last one that the core
@@ -285,9 +296,9 @@ Resets and clock gating:
   An event is counted only in a cycle in which the gate is open, so a cycle
   with the gate closed never counts, whatever the output register holds.
 
-A host tells release 1.3 from release 1.2 by writing 1 to ``IRQ_ENABLE`` bit
-5 and reading it back: release 1.3 returns it as written, release 1.2 returns
-0. ``ID`` and every other register read the same in both.
+A host tells release 1.3 or later from release 1.2 by writing 1 to
+``IRQ_ENABLE`` bit 5 and reading it back: release 1.3 and later return it as
+written, release 1.2 returns 0. ``ID`` and every other register read the same in both.
 
 Commands
 --------
@@ -313,7 +324,8 @@ that has been pushed. The write is acknowledged as follows.
   reset. The handshake counts as open from the acceptance until the register
   domain sees the core's acknowledge low, including the cycle in which it
   does, since a core reset drops the acknowledge and raises the not-ready
-  flag together.
+  flag together. A handshake stays open for at least five cycles of
+  ``clk_reg``, two synchronizer stages each way.
 
 The write is acknowledged in every case. Jobs run in the order in which they
 were accepted. A job is complete when its last output beat has moved on the
@@ -515,6 +527,10 @@ job on a protocol error, and reports each one by setting ``protocol_error``:
 - a beat whose ``TLAST`` differs from the expected last-beat position is used
   as if ``TLAST`` were right.
 
+An error is counted when the loader drops the beat or hands it to its unit,
+which for a job queued behind a propagate or decide job happens only once that
+job has started. ``protocol_error`` follows within 12 cycles of ``clk_reg``.
+
 Output stream
 -------------
 
@@ -619,9 +635,13 @@ open handshake (``command_cancelled``), refuses commands (``refuse_reason`` 2),
 sets ``core_reset``, and shows ``core_not_ready``. The flag lasts at least 31
 cycles of ``clk_core`` after the reset ends. No command that was pushed before
 or during a core reset runs after it. ``done_count`` and the protocol error
-count restart at 0, and since they change, ``job_done`` is set, and
-``protocol_error`` too when its count was not 0. The sums memory keeps its
-contents through a core reset.
+count restart at 0. The restart sets ``job_done`` when the last captured
+``done_count`` was not 0, and ``protocol_error`` when the last captured error
+count was not 0. Events of any kind that the register domain has not captured
+when a core reset begins may be lost, and a restart that the first capture
+after a register reset already shows sets nothing. The sums memory keeps its
+contents through a core reset, but the slot of a search that the reset cuts
+is unknown until a search completes on it again.
 
 Requests that meet
 ------------------
@@ -654,9 +674,10 @@ Requests that meet
    * - loading a map row into a slot that has not drained
      - never happens: ``s_axis_tready`` stays low until the slot is free
    * - a job's input before the previous propagate job has drained its last row
-     - up to three beats wait in the loader's input registers, and the rest
-       wait in the stream; the propagation engine takes none of them until
-       that row has left
+     - a propagate or decide job's input waits, up to three beats in the
+       loader's input registers and the rest in the stream, and the
+       propagation engine takes none of it until that row has left. A search
+       job's input loads meanwhile.
 
 Host rules
 ----------

@@ -369,6 +369,22 @@ register domain. The core captures a command only when a queue entry is free,
 and the register domain counts its credits from ``queue_free_code``, so a
 register reset cannot create credits that the core does not have.
 
+The stages of both ``hub_sync`` instances (``u_regs.u_sync`` and
+``u_ctrl.u_sync``) and of both reset synchronizers (``u_core_reset`` and
+``u_reg_reset``) keep the LVT flavour that synthesis gives every flop. A
+core-side stage must resolve within one 1 ns cycle at SS (0.63 V, 100 C), and
+the MTBF grows exponentially with that resolution time, so the
+threshold-voltage recovery and the ECO's swaps leave these stages alone, as
+they leave the spares, and ``make check-sync-flavour`` holds the final
+netlist to it. The kit carries no metastability data for its flops (no
+resolution time constant or window), so no MTBF figure is computed.
+
+The core reset also gates ``s_axis_tready``. The pin registers take their
+reset values at the third ``clk_core`` edge after ``rst_core_n`` falls, so
+``s_axis_tready`` is ANDed with the inverted synchronized reset and is already
+low in the cycle before that edge. Otherwise the fetch DMA would hand over a
+beat at the very edge that clears it.
+
 Clock gating is per lane (one ``hub_clock_gate`` each) and per unit, for the
 search, propagation and decision units. The gate ORs its domain's reset into
 its enable, so every gated register sees clock edges while its synchronous
@@ -428,17 +444,25 @@ Budgets
        the overhead is the start of each job and the reduction at its end. The
        five-frame run of 32 x 16 pixel frames (4 x 2 blocks) is the hardest
        case, since every block row of a 4-block frame needs a new window, and
-       it is held to 280 cycles a block and reference.
+       it is held to 280 cycles a block and reference. The figure is the
+       cycles from the first input beat of the run's first search to the
+       last output beat of its last search, over the sum of blocks times
+       references of its searches.
    * - 4K frame against four references
      - 8,160 blocks x 4 x 280 = 9.14 M cycles at most, 109 frames/s. A
-       propagate job takes one to two cycles a block at the map ports, about
-       16,300 cycles for a 4K frame at worst. One walk over a 16-frame window
-       adds about 1%, and a walk after every frame about 7.5%, which leaves
-       about 102 frames/s against the 60 that the product needs.
+       propagate job takes up to three cycles a block at the map ports, about
+       24,600 cycles for a 4K frame at worst. A block with an odd left target
+       column costs two words in each map macro, and the macro that takes a
+       row's updates also drains row ``by - 2`` and loads row ``by + 2`` (60
+       words each) on the same ports, so a 120-block row can need 240 + 120
+       port cycles. One walk over a 16-frame window adds roughly 1.5%, and a
+       walk after every frame about 11%, which leaves about 98 frames/s
+       against the 60 that the product needs.
    * - stream ports
      - 400 ps of the 1,000 ps period outside, so every stream input is
-       registered at the pin, ``s_axis_tready`` comes from a flip-flop and both
-       streams have skid buffers.
+       registered at the pin, ``s_axis_tready`` comes from a flip-flop through
+       one AND gate with the synchronized core reset, and both streams have
+       skid buffers.
    * - register port
      - 2.5 ns of the 5 ns ``clk_reg`` period outside, in and out.
    * - cells
