@@ -10,6 +10,7 @@ include flow/flow.mk
 # the test command that CI runs
 test:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
+	$(MAKE) reset-stream-bench
 	$(MAKE) ci-place
 	$(MAKE) ci-check
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.odb
@@ -24,6 +25,11 @@ bench:
 
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants
+
+# core resets at every phase of a full-rate input stream, at 16 and 32 lanes
+.PHONY: reset-stream-bench
+reset-stream-bench:
+	scripts/reset_stream_bench.sh build/reset_stream
 
 early:
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.odb
