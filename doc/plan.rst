@@ -383,7 +383,11 @@ The core reset also gates ``s_axis_tready``. The pin registers take their
 reset values at the third ``clk_core`` edge after ``rst_core_n`` falls, so
 ``s_axis_tready`` is ANDed with the inverted synchronized reset and is already
 low in the cycle before that edge. Otherwise the fetch DMA would hand over a
-beat at the very edge that clears it.
+beat at the very edge that clears it. The gate takes the synchronizer's second
+stage itself, which ``test_mode`` does not bypass, so that in test mode no
+input reaches the port through gates alone. Taken from the bypassed reset, the
+path from ``rst_core_n`` to ``s_axis_tready`` missed the shift mode's budget by
+106 ps after the tree stage.
 
 Clock gating is per lane (one ``hub_clock_gate`` each) and per unit, for the
 search, propagation and decision units. The gate ORs its domain's reset into
@@ -868,7 +872,9 @@ Release 1.3: map saturation as a metal-only change
 
 Release 1.3 adds the ``map_saturated`` interrupt of the interface document
 (Register port, Map saturation interrupt) to release 1.2 in the metal layers
-alone. The RTL, bench, model and case-generator changes are patches in
+alone. From release 1.4 on, the RTL, model and bench carry the change
+themselves and the base layers are built from them, so this section describes
+release 1.3 alone, whose stage runs at commit abc88dd. The RTL, bench, model and case-generator changes are patches in
 eco/map-saturation/, and ``make eco-copy`` applies them to a copy in
 build/eco/map-saturation/, whose own design file and cases the sign-off
 configuration signoff/hubnerite-map-saturation.toml reads.
@@ -1067,21 +1073,30 @@ the memory written back, and the register and reset rules of the interface.
        128 x 1 block frame
    * - ``slot_reuse``
      - a frame slot searched again with fewer references
+   * - ``map_saturation``
+     - propagate maps with entries at the ceiling, clamped, reached exactly
+       and loaded, the interrupt across core and register resets, and
+       command writes accepted and refused for credit with bit 5 set
 
 The sign-off command's coverage check passes (90% of lines and branches
-required), and its mutants check passes. Four mutants survive the draw of
+required), and its mutants check passes. Three mutants survive the draw of
 the last run. Each was read against the design, and none can change an
 output under the interface's packet order, so no test can catch them:
 
-- ``hub_propagate`` ``advance_q`` held on and ``start_job`` inverted in
-  ``active_next``: both keep the propagation engine's pipeline advancing
-  between jobs. A propagate job's first packets are reference rows, which the
+- ``hub_propagate`` ``active_next`` stuck at 1 in ``advance_q``'s logic: it
+  keeps the propagation engine's pipeline advancing between jobs. A propagate job's first packets are reference rows, which the
   engine refuses until the job starts, so no source block can enter early,
   and the extra cycles only cost power.
 - ``hub_decide`` multiplier steps held on: once the multiplier is shifted out,
   further steps add zero and only settle carries that are already settled.
 - ``hub_window`` bank 2 enable held on: the bank is read in idle cycles, and
   nothing uses the data of a read that the sequencer did not issue.
+
+A second bench, tb/hub_tb_reset_stream.sv (``make reset-stream-bench``, at
+16 and 32 lanes), drops ``rst_core_n`` at 20 phases of a full-rate decide
+stream and fails any ``s_axis`` beat from the third ``clk_core`` edge after
+the fall through the second edge after the rise. It sees the RTL alone, with
+no gate delays, and checks no other port.
 
 The project's own gate-level scripts cover what the sign-off command does not:
 scripts/four_state.sh runs a netlist in Icarus and fails if a control output

@@ -8,6 +8,7 @@ module hub_stream_in
 (
     input  logic              clk,
     input  logic              reset,
+    input  logic              ready_reset,
 
     input  logic [127:0]      s_axis_tdata,
     input  logic [2:0]        s_axis_tdest,
@@ -88,9 +89,11 @@ module hub_stream_in
 
     // The handshake is resolved behind the pin flops. tready alone passes a gate: the
     // synchronized reset drops it in the cycle before the reset clears the pin registers,
-    // so no beat is taken at that edge and then lost.
+    // so no beat is taken at that edge and then lost. The gate takes the synchronizer's
+    // second stage rather than the reset, which test_mode switches to the pin, so that no
+    // input reaches tready through gates alone.
     assign pin_beat = pin_valid_q & pin_ready_q;
-    assign s_axis_tready = ready_q & ~reset;
+    assign s_axis_tready = ready_q & ~ready_reset;
 
     // skid buffer
     beat_t [1:0] skid_q;

@@ -44,20 +44,23 @@ module hubnerite #(
 
     // resets
     logic core_reset;
+    logic core_reset_synchronized;
     logic reg_reset;
 
     hub_reset_sync u_core_reset (
-        .clk       (clk_core),
-        .reset_n   (rst_core_n),
-        .test_mode (test_mode),
-        .reset     (core_reset)
+        .clk          (clk_core),
+        .reset_n      (rst_core_n),
+        .test_mode    (test_mode),
+        .reset        (core_reset),
+        .synchronized (core_reset_synchronized)
     );
 
     hub_reset_sync u_reg_reset (
-        .clk       (clk_reg),
-        .reset_n   (rst_reg_n),
-        .test_mode (test_mode),
-        .reset     (reg_reset)
+        .clk          (clk_reg),
+        .reset_n      (rst_reg_n),
+        .test_mode    (test_mode),
+        .reset        (reg_reset),
+        .synchronized ()
     );
 
     // register domain
@@ -153,6 +156,7 @@ module hubnerite #(
     hub_stream_in u_stream_in (
         .clk                  (clk_core),
         .reset                (core_reset),
+        .ready_reset          (core_reset_synchronized),
         .s_axis_tdata         (s_axis_tdata),
         .s_axis_tdest         (s_axis_tdest),
         .s_axis_tlast         (s_axis_tlast),
