@@ -11,6 +11,7 @@ global_route -start_incremental
 repair_design_helper
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_slew_repair.rpt
+hub_hold_slices 0
 global_connect
 write_guides $::env(RESULTS_DIR)/route.guide
 
