@@ -536,6 +536,7 @@ proc hub_input_hold {margin} {
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 hub_input_hold $::env(HOLD_SLACK_MARGIN)
 estimate_parasitics -placement
+source $::env(HUB_FLOW_DIR)/slices_hold.tcl
 hub_hold_slices 1
 repair_timing_helper
 hub_hold_patch $::env(HOLD_SLACK_MARGIN) 4

@@ -6,5 +6,5 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 
 # The repairs after the global route leave the slice registers' size alone (hub_hold_slices)
-source $::env(HUB_FLOW_DIR)/lib.tcl
+source $::env(HUB_FLOW_DIR)/slices_hold.tcl
 hub_hold_slices 1

@@ -1,6 +1,7 @@
 # After global routing and its repair: slew repair, then timing and the tree on global-route parasitics
 
 source $::env(HUB_FLOW_DIR)/lib.tcl
+source $::env(HUB_FLOW_DIR)/slices_hold.tcl
 source $::env(HUB_FLOW_DIR)/reports.tcl
 
 # Slew after the setup repair
