@@ -572,11 +572,13 @@ accumulator and compare registers and the divider and weight-multiplier
 registers by name, and places them in bit-ordered columns (one column per
 lane, one per divider stage, bit 0 at the south) before the rest is placed
 around them. In the routed database every such register must lie within 1 um
-of its scripted site. The registers are FIRM, so the legalizer after a repair
-never moves them, and the tree stage's and the global route's repairs
-therefore leave their size alone (they are dont_touch for those repairs). A
-slice register that the global route's repair widened to SDFHx3 overlapped a
-tap, which stopped the flow.
+of its scripted site. The registers are FIRM, so the legalizer never moves
+them, and a slice register that the global route's repair widened to SDFHx3
+was left over a tap, which stopped the flow. The legalization after the tree
+stage's and the global route's repairs therefore runs with them PLACED, and
+moves only the ones that overlap. Holding them dont_touch through the repairs
+instead stopped the tree stage's hold repair, which could not buffer a net
+that such a register drives.
 
 Power grid
 ----------

@@ -536,13 +536,13 @@ proc hub_input_hold {margin} {
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 hub_input_hold $::env(HOLD_SLACK_MARGIN)
 estimate_parasitics -placement
-source $::env(HUB_FLOW_DIR)/slices_hold.tcl
-hub_hold_slices 1
 repair_timing_helper
 hub_hold_patch $::env(HOLD_SLACK_MARGIN) 4
-hub_hold_slices 0
 set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+source $::env(HUB_FLOW_DIR)/slices_status.tcl
+hub_slices_status PLACED
 detailed_placement
+hub_slices_status FIRM
 global_connect
 estimate_parasitics -placement
 hub_timing_summary $::env(REPORTS_DIR)/4_cts_summary.txt

@@ -29,8 +29,8 @@ FLOORPLAN_INPUTS = flow/lib.tcl flow/timing.tcl flow/floorplan_size.tcl flow/pin
 GLOBAL_PLACE_INPUTS = flow/global_place.tcl flow/slices.tcl flow/spares.tcl flow/global_place_post.tcl \
 	flow/scan_stitch.tcl
 DETAIL_PLACE_INPUTS = flow/connect.tcl flow/detail_place_post.tcl flow/place_report.tcl
-CLOCK_TREE_INPUTS = flow/clock_tree.tcl flow/clock_tree_post.tcl flow/slices_hold.tcl flow/scan_restitch.tcl flow/hold_patch.tcl flow/reports.tcl
-GLOBAL_ROUTE_INPUTS = flow/global_route.tcl flow/global_route_post.tcl flow/slices_hold.tcl
+CLOCK_TREE_INPUTS = flow/clock_tree.tcl flow/clock_tree_post.tcl flow/slices_status.tcl flow/scan_restitch.tcl flow/hold_patch.tcl flow/reports.tcl
+GLOBAL_ROUTE_INPUTS = flow/global_route.tcl flow/global_route_post.tcl flow/slices_status.tcl
 DETAIL_ROUTE_INPUTS = flow/route_report.tcl
 ECO_INPUTS = flow/eco_extract.tcl flow/eco.tcl flow/vt_recover.tcl flow/summary.tcl
 FINISH_INPUTS = flow/final_report.tcl flow/final_timing.tcl

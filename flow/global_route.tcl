@@ -5,6 +5,7 @@
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 
-# The repairs after the global route leave the slice registers' size alone (hub_hold_slices)
-source $::env(HUB_FLOW_DIR)/slices_hold.tcl
-hub_hold_slices 1
+# The legalization after the global route's repair may move a slice register that the repair
+# widened (flow/slices_status.tcl). The post-route script fixes them again.
+source $::env(HUB_FLOW_DIR)/slices_status.tcl
+hub_slices_status PLACED

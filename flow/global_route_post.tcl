@@ -1,7 +1,7 @@
 # After global routing and its repair: slew repair, then timing and the tree on global-route parasitics
 
 source $::env(HUB_FLOW_DIR)/lib.tcl
-source $::env(HUB_FLOW_DIR)/slices_hold.tcl
+source $::env(HUB_FLOW_DIR)/slices_status.tcl
 source $::env(HUB_FLOW_DIR)/reports.tcl
 
 # Slew after the setup repair
@@ -12,7 +12,7 @@ global_route -start_incremental
 repair_design_helper
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_slew_repair.rpt
-hub_hold_slices 0
+hub_slices_status FIRM
 global_connect
 write_guides $::env(RESULTS_DIR)/route.guide
 
