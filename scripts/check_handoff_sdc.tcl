@@ -40,7 +40,18 @@ if {[catch {read_sdc $sdc} message]} {
     exit 1
 }
 
+# Propagated clocks
+foreach clock {clk_core clk_reg} {
+    if {![get_property [get_clocks $clock] is_propagated]} {
+        puts "FAIL check_handoff_sdc: hubnerite_$mode.sdc leaves $clock ideal"
+        incr failures
+    }
+}
+
 # Reference registers
+# The graph is built first, since a pin's arrival property crashes the session before that.
+set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 foreach clock {clk_core clk_reg} {
     set pattern [format {\[list -clock %s -reference_pin \[get_pins \{([^\}]+)\}\]\]} $clock]
     if {![regexp $pattern $text -> name]} {
@@ -57,8 +68,6 @@ foreach clock {clk_core clk_reg} {
     puts "check_handoff_sdc: $mode $clock reference $name, arrival [get_property $pin arrival_max_rise] ps at SS"
 }
 
-set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
-set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "check_handoff_sdc: %s at SS, worst setup %.1f ps, worst hold %.1f ps" $mode $setup $hold]
 if {$failures} {
     exit 1

@@ -36,7 +36,9 @@ foreach library [set ::env([string toupper $view_corner]_LIB_FILES)] {
 }
 
 # Reference arrivals
-# The port budgets count from the register pin that the delivered SDC names for each clock.
+# The port budgets count from the register pin that the delivered SDC names for each clock. The
+# graph is built first, since a pin's arrival property crashes the session before that.
+sta::worst_slack_cmd max
 set input [open $handoff/hubnerite_func.sdc r]
 set sdc_text [read $input]
 close $input
@@ -46,7 +48,10 @@ foreach clock [all_clocks] {
     if {![regexp $pattern $sdc_text -> reference]} {
         error "check_timing_flat: hubnerite_func.sdc names no reference register for $name"
     }
-    set pin [get_pins $reference]
+    set pin [get_pins -quiet $reference]
+    if {[llength $pin] != 1} {
+        error "check_timing_flat: the reference pin $reference of $name is not one pin of the netlist"
+    }
     puts $output [join [list clock $name [get_full_name $pin] \
         [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]] "\t"]
 }

@@ -28,7 +28,7 @@ foreach key [lsort [array names ::clock_arrival::chosen]] {
     set name [get_full_name $pin]
     set arrivals {}
     foreach corner {slow fast} {
-        lappend arrivals [format %.1f [sta::time_sta_ui [mean_clock_arrival $clock $corner]]]
+        lappend arrivals [format %.1f [mean_clock_arrival $clock $corner]]
     }
     dict set references $clock [list $name $arrivals]
 }
@@ -41,6 +41,7 @@ set text [read $input]
 close $input
 set lines {}
 set skip_blank 0
+set propagated 0
 foreach line [split [string trimright $text "\n"] "\n"] {
     if {[regexp {^\s*source\s} $line]} {
         set skip_blank 1
@@ -56,6 +57,11 @@ foreach line [split [string trimright $text "\n"] "\n"] {
             error "handoff_sdc: no reference register for $clock"
         }
         lassign [dict get $references $clock] name arrivals
+        if {!$propagated} {
+            lappend lines "${indent}# The block's clock tree is built, so its clocks are propagated."
+            lappend lines "${indent}set_propagated_clock \[all_clocks\]"
+            set propagated 1
+        }
         lappend lines "${indent}# $clock budgets count from this register's clock pin, whose arrival was nearest the mean"
         lappend lines "${indent}# of the clock's registers in the final layout ([lindex $arrivals 0] ps at SS, [lindex $arrivals 1] ps at FF)."
         lappend lines "${indent}set $variable \[list -clock $clock -reference_pin \[get_pins {$name}\]\]"
