@@ -295,14 +295,15 @@ Scan
 
 Every register is a scan flop, in 17 chains stitched in clock-tree order
 after the tree is built, so that neighbours in a chain share their clock
-leaf. Chains 0 to 15 hold 588 flops each on ``clk_core``, and chain 16 holds 209 on
-``clk_reg``, each shifting on its own clock at 100 MHz (the shift mode's
+leaf. The 9,487 ``clk_core`` flops, the spare flops among them, are cut at
+chain x 9,487 / 16, so chain 0 holds 592 and chains 1 to 15 hold 593 each,
+and chain 16 holds the 223 ``clk_reg`` flops, each shifting on its own clock at 100 MHz (the shift mode's
 10 ns period). ``scan_en`` selects shift and ``test_mode`` opens the clock
 gates and bypasses the reset synchronizers. In functional use both are tied
 low. ``scan_in[k]`` and ``scan_out[k]`` are chain k's ends, and each
 ``scan_out`` is driven by a buffer. Because the ASAP7 scan flop has only an
 inverted output, a chain gives its pattern back inverted when it has an odd
-number of flops (chain 16). ``hubnerite_scan_chains.tsv`` lists each chain's
+number of flops, which chains 1 to 16 have (run route-18). ``hubnerite_scan_chains.tsv`` lists each chain's
 flops in shift order, and the shift simulation of the block reads its chains
 from it.
 

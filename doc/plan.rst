@@ -426,8 +426,9 @@ last shared buffer, so neighbours on one leaf see almost no skew, and
 neighbours whose leaves part three or more levels up failed hold about 70% of
 the time in a trial. Each clock's flops are walked from its first
 ``scan_in`` pin through the tree, each net's own flops and then the subtree
-nearest by leaf centroid, and the order is cut into 16 chains of 588 flops on
-``clk_core`` and one of 209 on ``clk_reg``. No chain ends on a synchronizer's
+nearest by leaf centroid, and the ``clk_core`` order is cut at chain x count /
+16, which gives chains of 592 or 593 flops, while the 223 ``clk_reg`` flops form
+chain 16 (route-18, spare flops included). No chain ends on a synchronizer's
 first stage, and the chain list is written again from the stitched netlist.
 
 Hold is repaired after the tree with the kit's hold delay cells allowed, and

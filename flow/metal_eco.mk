@@ -12,7 +12,7 @@ base-reference:
 # variant of the ECO's name and leaves 6_final.odb, its SPEF and GDS there.
 ECO ?=
 ECO_CHANGE ?= eco/$(ECO).eco
-ECO_REFERENCE ?= runs/release-1.2-base.ref
+ECO_REFERENCE ?= runs/release-1.4-base.ref
 # spares that the change leaves aside, a name a line (optional)
 ECO_AVOID ?=
 # pins whose nets lose their wires before the first route, and cut keep-outs for the router,

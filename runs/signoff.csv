@@ -1,19 +1,19 @@
 name,figure,value
 hubnerite,bench_block_ref_cycles,261
 hubnerite,bench_propagate_block_cycles,9
-hubnerite,cell_area_um2,7998.63
+hubnerite,cell_area_um2,8023.32
 hubnerite,core_area_um2,29261.2
 hubnerite,die_area_um2,30800.8
-hubnerite,excepted_endpoints,31283
+hubnerite,excepted_endpoints,31310
 hubnerite,exceptions,17
-hubnerite,hold_slack_ns,0.006912
+hubnerite,hold_slack_ns,0.006088
 hubnerite,max_delays_ns,11
 hubnerite,period_ns,1
-hubnerite,power_mw,54.9489
-hubnerite,setup_slack_ns,0.01003
-hubnerite,synth_cells,49321
-hubnerite,timed_endpoints,50303
-hubnerite,wire_length_um,308909
+hubnerite,power_mw,55.0468
+hubnerite,setup_slack_ns,0.010271
+hubnerite,synth_cells,49497
+hubnerite,timed_endpoints,50328
+hubnerite,wire_length_um,310001
 hubnerite-eco-1,bench_block_ref_cycles,261
 hubnerite-eco-1,bench_propagate_block_cycles,9
 hubnerite-eco-1,cell_area_um2,7998.63
