@@ -5,11 +5,10 @@ Hubnerite-LA is delivered as one flat ASAP7 hard macro, one instance in each
 encoder core. These notes give what the core's integrator needs to place,
 supply, clock, time and test it. The ports and their behaviour are in the
 interface specification, and the floorplan and budgets in the block
-specification. Every figure here comes from run route-13 (commit 709cd28),
-the clean build of release 1.1 that the README reports, unless it names
-another run. Release 1.2's clean build is route-15, which repeated its
-development build route-14 exactly (the same netlist and base layers), so the
-two give the same figures. Figures on paths through an SRAM, and the
+specification. Figures of release 1.4 name route-18, its development build.
+A figure that names no run comes from route-13 (commit 709cd28), the clean
+build of release 1.1, and those of route-13 and route-15 (release 1.2) were
+not measured again on release 1.4. Figures on paths through an SRAM, and the
 power and drop figures, rest on the macros' typical-only views and are
 estimates.
 
@@ -162,17 +161,20 @@ mean arrival below, which the timing models include in their arcs.
      - TT
      - FF
    * - ``clk_core``, mean arrival at the registers
-     - 351.6 ps
-     - 262.7 ps
-     - 213.0 ps
+     - 347.5 ps
+     - 259.0 ps
+     - 209.5 ps
    * - ``clk_core``, earliest and latest register
-     - 312.3, 375.1 ps
-     - 233.1, 287.8 ps
-     - 189.0, 240.6 ps
+     - 308.8, 368.8 ps
+     - not reported
+     - 188.9, 228.7 ps
    * - ``clk_reg``, mean arrival at the registers
-     - 108.5 ps
-     - 81.1 ps
-     - 65.9 ps
+     - 109.6 ps
+     - 81.9 ps
+     - 66.6 ps
+
+The table is route-18's (``make clock-report`` and sign-off's clock
+figures).
 
 ``rst_core_n`` and ``rst_reg_n`` are active low and are synchronized inside
 the block, each by two flip-flops in its own domain. The synchronized reset
@@ -202,11 +204,13 @@ registered at the pin, and every output but ``s_axis_tready`` is driven from
 a flip-flop. ``s_axis_tready`` passes one AND gate with the synchronized core
 reset after its flip-flop. The
 budgets count from the mean clock arrival above, and the port registers lie
-within 39.3 ps of it at every corner (sign-off allows 50 ps on ``clk_core``). The block
+within 38.7 ps of it at every corner in route-18 (sign-off allows 50 ps on
+``clk_core``). The block
 was closed to these budgets with a BUFx4 driving each input and 10 fF on
 each output. Each stream input's buffer at the pin is a hold delay cell
 (HB1xp67 to HB4xp67), so the inputs' hold against the budget is met inside
-the block. Its worst slack in route-13:
+the block. Its worst slack in route-18 (scripts/slack_table.py on its sign-off
+run):
 
 .. list-table::
    :header-rows: 1
@@ -220,75 +224,75 @@ the block. Its worst slack in route-13:
    * - func
      - SS
      - setup
-     - 10.1
-     - ``u_propagate.g_map[1].forward_hit_q$_SDFF_PP0_/QN``
-     - ``u_propagate.g_map[1].u_map.u_macro/wdata_in[10]``
+     - 10.3
+     - ``u_propagate.gain_a_q[8]$_SDFF_PN0_/QN``
+     - ``u_propagate.high_product_b_q[30]$_DFF_P_/D``
    * - func
      - SS
      - hold
-     - 23.7
-     - ``u_propagate.g_map[0].forward_word_q[2]$_DFF_P_/QN``
-     - ``u_propagate.g_map[0].forward_word_q[0]$_DFF_P_/SI``
+     - 29.1
+     - ``u_propagate.g_map[1].mask_q[1]$_DFFE_PP_/QN``
+     - ``u_propagate.g_map[1].odd_part_q[12]$_DFFE_PP_/SI``
    * - func
      - TT
      - setup
-     - 196.3
-     - ``u_propagate.g_map[0].u_map.u_macro/rdata_out[1]``
-     - ``u_propagate.g_map[0].u_map.u_macro/wdata_in[1]``
-   * - func
-     - TT
-     - hold
-     - 15.5
-     - ``u_propagate.g_map[0].forward_word_q[2]$_DFF_P_/QN``
-     - ``u_propagate.g_map[0].forward_word_q[0]$_DFF_P_/SI``
-   * - func
-     - FF
-     - setup
-     - 280.8
+     - 190.8
      - ``m_axis_tready``
-     - ``u_stream_out.m_axis_tdata[6]$_DFFE_PP_/D``
+     - ``u_stream_out.m_axis_tdata[12]$_DFFE_PP_/D``
+   * - func
+     - TT
+     - hold
+     - 17.8
+     - ``u_propagate.g_map[1].mask_q[1]$_DFFE_PP_/QN``
+     - ``u_propagate.g_map[1].odd_part_q[12]$_DFFE_PP_/SI``
+   * - func
+     - FF
+     - setup
+     - 279.3
+     - ``m_axis_tready``
+     - ``u_stream_out.m_axis_tdata[12]$_DFFE_PP_/D``
    * - func
      - FF
      - hold
-     - 7.7
-     - ``u_search.sums_data[50]$_SDFF_PN0_/QN``
-     - ``u_decide.u_sums.u_macro/wdata_in[50]``
+     - 6.1
+     - ``s_axis_tdest[2]``
+     - ``u_stream_in.pin_q[3]$_DFF_P_/D``
    * - shift
      - SS
      - setup
-     - 6.2
+     - 44.7
      - ``rst_core_n``
-     - ``u_stream_in.skid_valid_q[1]$_SDFF_PP0_/D``
+     - ``u_propagate.drain_word_q[1]$_SDFFE_PP0P_/D``
    * - shift
      - SS
      - hold
-     - 23.7
-     - ``u_propagate.g_map[0].forward_word_q[2]$_DFF_P_/QN``
-     - ``u_propagate.g_map[0].forward_word_q[0]$_DFF_P_/SI``
+     - 9.9
+     - ``scan_en``
+     - ``u_search.u_window.window_q[133]$_DFF_P_/SE``
    * - shift
      - TT
      - setup
-     - 260.9
+     - 300.9
      - ``rst_core_n``
-     - ``u_search.reference_sum_q[88]$_SDFFE_PP0P_/D``
+     - ``u_propagate.u_divider.u_clock_gate.u_cell/ENA``
    * - shift
      - TT
      - hold
-     - 15.5
-     - ``u_propagate.g_map[0].forward_word_q[2]$_DFF_P_/QN``
-     - ``u_propagate.g_map[0].forward_word_q[0]$_DFF_P_/SI``
+     - 10.4
+     - ``scan_en``
+     - ``u_search.u_window.window_q[133]$_DFF_P_/SE``
    * - shift
      - FF
      - setup
-     - 384.9
+     - 446.8
      - ``rst_core_n``
-     - ``u_search.reference_sum_q[88]$_SDFFE_PP0P_/D``
+     - ``u_propagate.u_divider.u_clock_gate.u_cell/ENA``
    * - shift
      - FF
      - hold
-     - 7.7
-     - ``u_search.sums_data[50]$_SDFF_PN0_/QN``
-     - ``u_decide.u_sums.u_macro/wdata_in[50]``
+     - 6.1
+     - ``s_axis_tdest[2]``
+     - ``u_stream_in.pin_q[3]$_DFF_P_/D``
 
 Scan
 ----
@@ -347,7 +351,7 @@ that its inputs join, and the existing inputs that move onto its output. The
 block's ``make metal-eco`` maps it onto the nearest free spares, routes the
 touched nets and checks that the base layers are exactly those that were
 handed off, against ``hubnerite_base_layers.ref`` in the hand-off views
-(release 1.2's copy is runs/release-1.2-base.ref in the repository). The
+(release 1.4's copy is runs/release-1.4-base.ref in the repository). The
 integrator sends the patch, with the failing case that it mends; the change
 comes back as a new GDS and netlist with the same outline, pins and base
 layers, and with the sign-off run of its own configuration. The stage does
@@ -356,8 +360,21 @@ a release. A
 change that needs a cell kind that no island holds, more spares than an area
 holds, or any new, moved or resized cell needs new base layers. The paths of
 the control unit and the accumulate stage were meant to keep 35 ps of setup
-for a tap, but the worst of them has 11.4 ps in route-15, so a tap there may
+for a tap, but the worst of them has 14.2 ps in route-18, so a tap there may
 not close.
+
+Release 1.4
+-----------
+
+Release 1.4 has release 1.3's interface, the ``map_saturated`` interrupt
+included, built into new base layers. The outline, pins and their edges are
+those of the earlier releases (``make ci-check``), but the base layers,
+netlist, scan chains, timing views and parasitics are new, every one of the
+924 spares is free again, and its base-layer reference is
+runs/release-1.4-base.ref. ``s_axis_tready`` falls in the cycle before a core
+reset clears the pin registers (see Clocks and resets), and the delivered
+SDCs read without the flow (see Views). Figures of release 1.4 come from
+route-18, its development build.
 
 Release 1.3
 -----------
@@ -382,8 +399,8 @@ of release 1.2. ``make eco-handoff`` writes release 1.3's views into
 build/flow/handoff-map-saturation/ with their manifest, and their checks
 pass on eco-3's database and in the clean run route-17.
 
-The change uses 58 of the 924 spares. The spares left for the next change,
-by region (eco-3, ``make check-spares``):
+Release 1.3's change uses 58 of the 924 spares. The spares that it left, by
+region (eco-3, ``make check-spares``):
 
 .. list-table::
    :header-rows: 1

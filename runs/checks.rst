@@ -428,3 +428,27 @@ The wire check now reads every shape of every wire.
        which is no connected pin here``, exit 1 in both. The reroute list
        is read before the first edit but checked after the rewiring, ahead
        of any route
+   * - ``scripts/reset_stream_bench.sh`` (``make reset-stream-bench``)
+     - the RTL with ``s_axis_tready`` taken straight from its flip-flop, as
+       in release 1.3
+     - ``BENCH FAIL reset 0: s_axis beat moved at 441.500 ns, edge 3 after
+       the fall``, 20 of 20 resets failing at 16 and at 32 lanes, exit 1;
+       all 20 pass at both lane counts with the gate
+   * - ``scripts/check_sync_flavour.py`` (``make check-sync-flavour-damage``)
+     - route-18's final netlist with the first core reset stage,
+       ``u_core_reset.stage_q[0]``, changed from LVT to RVT
+       (``make check-sync-flavour-damage``, run in every ``make signoff``)
+     - ``FAIL check_sync_flavour: u_core_reset.stage_q[0]$_DFF_P_:
+       SDFHx1_ASAP7_75t_R in the final netlist, synthesized as
+       DFFHQNx1_ASAP7_75t_L``, exit 1; route-18's own netlist passes (18
+       stage flops)
+   * - ``scripts/check_handoff_sdc.sh`` (``make check-handoff-sdc-damage``)
+     - route-18's hand-off with the flow's own SDCs in place of the
+       delivered ones (``make check-handoff-sdc-damage``); the first
+       delivered SDCs of route-18, which left both clocks ideal
+     - ``FAIL check_handoff_sdc: hubnerite_func.sdc sources a file``, ``...
+       calls the sign-off helper``, ``... does not read: ... couldn't read
+       file "/opt/signoff/sdc.tcl"`` and the same for the shift SDC;
+       ``FAIL check_handoff_sdc: hubnerite_func.sdc leaves clk_core ideal``
+       and for ``clk_reg`` and both modes; ``check_handoff_sdc: FAILED``,
+       exit 1 in both. The delivered SDCs of route-18 pass

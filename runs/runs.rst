@@ -227,3 +227,15 @@ route-1 are the flow's own; those of route-2, route-3 and route-5 onwards are si
      - 0 router markers in the stage; DRC and LVS clean beyond the stock
        markers
      - 7,999
+   * - `route-18 <route-18.rst>`_
+     - development build of release 1.4 (release 1.3's function in the RTL
+       and base layers, with the core reset's ``s_axis_tready`` gate, the
+       synchronizer flavours kept and self-contained hand-off SDCs):
+       SIGNOFF PASS hubnerite, 28 passed, with ``--record``; every project
+       check and the hand-off checks passed
+     - +10.3
+     - 0
+     - +6.1 ps at FF
+     - 0
+     - DRC and LVS clean beyond the stock markers
+     - 8,023

@@ -7,35 +7,143 @@ newest frame to the oldest to propagate costs, and issues a decision record
 for each frame. It is built as one flat ASAP7 hard macro for 1.0 GHz, with
 16 search lanes, about 50,000 standard cells and seven SRAM macros.
 
-Release 1.2 is signed off. Its clean build, run route-15 (commit 1c6814a),
-ended `SIGNOFF PASS hubnerite: 29 passed`, with every check of the
-project's own passing on the same database, and `signoff run --release` on
-that database, run once, ended `SIGNOFF PASS` as well (runs/route-15.rst).
-Release 1.2 adds spare cells and a metal-only ECO stage to release 1.1.
-Releases 1.1 (route-13) and 1.0 (route-6) stay signed off. Release 1.2
-misses some of its own targets (listed below and in signoff/pending).
-Release 1.3 adds a map-saturation interrupt to release 1.2 as a metal-only
-change on its spare cells. Its development database, run eco-3, ended
-`SIGNOFF PASS hubnerite-map-saturation: 29 passed` with `[frozen]` keeping
-release 1.2's base layers, pins, outline and ports, and every project check
-passed on it (runs/eco-3.rst). The clean run route-17, a fresh clone of
-commit abc88dd with an empty build folder, rebuilt release 1.2 and then
-release 1.3 in one `make signoff` and ended `signoff: passed`, with SIGNOFF
-PASS and the record check for both configurations (runs/route-17.rst).
-Release 1.3 is signed off.
+Release 1.4 is the current release. It builds release 1.3's map-saturation
+interrupt into the RTL and the base layers, and mends three faults of release
+1.3: the fetch stream took a beat at the edge at which a core reset cleared
+it, the threshold-voltage recovery and the ECO's swaps could move the
+synchronizer stages to a slower flavour, and the hand-off SDCs needed the
+sign-off installation. Its development build, route-18, ended `SIGNOFF
+PASS hubnerite: 28 passed`, with every project check passing on the same
+database (runs/route-18.rst). No clean build from a fresh clone has
+finished yet, so release 1.4 is not yet shown to rebuild.
 
-![routed layout, run route-15](runs/route-15.png)
+Releases 1.3 (route-17, commit abc88dd), 1.2 (route-15), 1.1 (route-13) and
+1.0 (route-6) stay signed off, each rebuilt from its own commit.
+
+![routed layout, run route-18](runs/route-18.png)
+
+## Release 1.4
+
+Release 1.4 builds the base layers again from RTL that carries release 1.3's
+function, so it is not a metal-only change: the spares are all free again,
+and the model, bench and cases are release 1.3's (the locked testbench with
+the `map_saturation` run). Three faults of release 1.3 are mended at their
+causes:
+
+- **Core reset and the fetch stream.** The synchronized core reset rises at
+  the second `clk_core` edge after `rst_core_n` falls, and the pin
+  registers took their reset values at the third, while `s_axis_tready`
+  was still high, so a beat moved at that edge and was lost (every reset
+  tried). `s_axis_tready` is now its flip-flop ANDed with the inverted
+  second stage of the core reset synchronizer, so it is low in the cycle
+  before the third edge. The second stage is used rather than the reset
+  itself, which `test_mode` switches to the pin, so that no input reaches
+  the port through gates alone. `m_axis` and the register port are
+  documented (doc/interface.rst, Clocks and resets). The new bench
+  tb/hub_tb_reset_stream.sv (`make reset-stream-bench`, in `make test`)
+  drops the reset at 20 phases of a full-rate decide stream at 16 and 32
+  lanes: it failed 20 of 20 resets on release 1.3's RTL and passes all.
+- **Synchronizer flavours.** The threshold-voltage recovery
+  (flow/vt_recover.tcl) and the ECO's setup, hold and slew swaps
+  (flow/eco.tcl) now leave the stages of `u_regs.u_sync`, `u_ctrl.u_sync`,
+  `u_core_reset` and `u_reg_reset` at synthesis's LVT, as they leave the
+  spares. `make check-sync-flavour` holds the final netlist to it, and
+  `make check-sync-flavour-damage` shows it failing on a copy with one
+  stage at RVT; both run in `make signoff`. The kit carries no
+  metastability data, so no MTBF figure is computed (doc/plan.rst, Clocks,
+  resets and modes).
+- **Hand-off SDCs.** `make handoff` now writes `hubnerite_func.sdc` and
+  `hubnerite_shift.sdc` with scripts/handoff_sdc.tcl: no source line,
+  propagated clocks, and every port budget bound by `-reference_pin` to the
+  register nearest the block's mean clock arrival at SS and FF. The
+  hand-off checks read both in a plain `sta` session with the sign-off
+  installation hidden (scripts/check_handoff_sdc.sh), which fails on the
+  flow's own SDCs (`make check-handoff-sdc-damage`). doc/integration.rst
+  (Views) gives what they assume.
+
+Two faults of the flow came up on the way and are mended as well
+(runs/route-18.rst): the first gate took the bypassed reset and missed the
+shift mode's budget by 106 ps, and the global route's repair widened two
+FIRM slice registers over taps, which stopped the flow. The legalization
+after each repair now runs with the slice registers PLACED.
+
+The development build is route-18 (runs/route-18.rst). Its sign-off ran
+with `--record`, so runs/signoff.csv holds its rows, and ended `SIGNOFF
+PASS hubnerite: 28 passed`, with every project check passing on the same
+database.
+
+| figure | release 1.3 (eco-3) | release 1.4 (route-18) |
+|---|---|---|
+| sign-off | `SIGNOFF PASS hubnerite-map-saturation: 29 passed` | `SIGNOFF PASS hubnerite: 28 passed` (record rows written) |
+| cells placed and routed / synthesized | 50,668 / 49,321 | 50,989 / 49,497 |
+| cell area | 7,998.6 um2 | 8,023.3 um2 |
+| spares used / free | 58 / 866 | 0 / 924 |
+| func setup SS, hold FF | +10.4, +5.5 ps | +10.3, +6.1 ps |
+| shift setup SS | - | +44.7 ps |
+| standard-cell power at TT, workload | 19.13 mW | 19.22 mW |
+| IR drop | - | 1.80% |
+| `clk_core` skew SS / FF, clock-pin slew TT | - | 60.0 / 39.8 ps, 53.3 ps |
+| hold buffers: map write, sums macro, register D, scan, logic, mixed | 14, 62, 144, 50, 281, 2 (553, release 1.2) | 16, 24, 186, 51, 352, 8 (637) |
+| SRAM clock leads at SS: sums; maps; banks (target 40 ps) | 4.2; 22.5, 31.1; 38.6, 35.7, 43.6, 41.3 (release 1.2) | 13.3; 24.0, 28.5; 30.1, 29.7, 34.6, 34.3 |
+| worst reserved path at SS (reserve 35 ps over the 10 ps margin) | 11.4 ps (release 1.2) | 14.2 ps |
+| wire length | 311,100 um | 310,001 um |
+
+The route-18 column comes from route-18's sign-off run, `make
+power-table`, `make clock-report`, scripts/hold_buffers.tcl and the
+recovery's report on its database.
+
+Targets of release 1.4, from route-18:
+
+- SIGNOFF PASS for `hubnerite`: met (28 passed)
+- setup at SS and hold at FF met in both modes: met (slack, 36 of 36)
+- standard-cell power at most 19.40 mW: 19.22 mW (met)
+- every project check of release 1.3 on the new database, and the three
+  new checks: met (floorplan, slices, spares, four-state, shift through all
+  17 chains, targets, sync flavours and their damaged copy, hand-off views
+  with the SDC check)
+- the faults of release 1.3 mended, each with a check that failed before:
+  met (runs/checks.rst)
+- release 1.2's open items, now measured on the new base
+  (signoff/pending): the sums macro's hold buffers (24 against release
+  1.1's 36) and the register data group (186 against 208) are met; logic
+  (352 against 239), scan (51 against 49) and map write inputs (16 against
+  14) are missed; the setup reserve (14.2 ps) and the SRAM clock leads (all
+  seven under 40 ps) are missed. One build, no attempt aimed at any of them
+
+Release 1.4 is built by `make signoff HUB_RUN=NAME` with an empty build
+folder.
+
+Known weaknesses of the new tests:
+
+- The reset bench runs on the RTL alone, without gate delays, and checks
+  `s_axis` only, with decide jobs, a stream with no gaps and one fixed
+  schedule of 20 resets. It uses its own model of the clock gate cell
+  (tb/hub_tb_cell_models.sv), not the one that sign-off derives from
+  Liberty.
+- The delivered SDCs name one reference register for both corners, chosen
+  with both loaded, while sign-off chooses one a corner; the plain session
+  read the same func setup (10.3 ps) as sign-off. The `clk_reg` reference is
+  a spare flop (`spare_r02_01_sdfhx1`), whose clock pin stays as it is
+  through a metal-only change.
+- The flavour check finds the stages by instance name; a stage renamed by
+  synthesis would be missed, though the check fails if any of the four
+  groups has fewer than two flops.
+
 
 ## Release 1.3
+
+This section describes the tree at commit abc88dd, where release 1.3 is
+built. The `make` targets that it names belong to that commit, and this
+tree's `make signoff` runs none of them.
 
 Release 1.3 adds the `map_saturated` interrupt (`IRQ_STATUS` and
 `IRQ_ENABLE` bit 5, doc/interface.rst, Map saturation interrupt) to release
 1.2 in the metal layers alone. The event is a propagate map beat that
 leaves the engine with its entry at 2^24 - 1, taken at the output register,
 and it reaches the register domain as a pending flag in bit 25 of the
-status mailbox (doc/plan.rst, Release 1.3). Release 1.2's RTL, bench,
-cases, model, constraints and the scripts that build its database are
-unchanged, so make still rebuilds release 1.2. The RTL, model and bench
+status mailbox (doc/plan.rst, Release 1.3). At that commit release 1.2's
+RTL, bench, cases, model, constraints and the scripts that build its
+database were unchanged, so make rebuilt release 1.2 there. The RTL, model and bench
 changes are patches in eco/map-saturation/ that `make eco-copy` applies to
 a copy, and the added logic (eco/map-saturation/delta.sv) becomes the
 stage's change file, 58 cells on 58 spares, through `make eco-change`.
@@ -396,7 +504,7 @@ besides, none of which fails a check:
 - The tree stage's hold repair still prints `RSZ-0064` for endpoints that it
   leaves between 0 and 10 ps of margin. A patch mends the ones below 0 ps
   (4 cells in route-13).
-- Four mutants survive the mutants check's draw. Each was read against the
+- Three mutants survive the mutants check's draw. Each was read against the
   design and none can change an output (doc/plan.rst, Verification).
 - The rtl check leaves 3 of 30,051 compare points to 20,000 random cycles
   (`u_ctrl.entry_job_q[102]`, `u_ctrl.exec_job[43]`,
@@ -412,8 +520,9 @@ platform, Yosys, Verilator, Icarus Verilog, KLayout and Python 3.
 
 | command | what it does |
 |---|---|
-| `make test` | lock, design, bench, coverage and mutants checks, the flow through global placement, the floorplan check and the early sign-off check |
+| `make test` | lock, design, bench, coverage and mutants checks, the core reset bench, the flow through global placement, the floorplan check and the early sign-off check |
 | `make bench` | the testbench runs on the RTL |
+| `make reset-stream-bench` | core resets at 20 phases of a full-rate input stream, at 16 and 32 lanes (tb/hub_tb_reset_stream.sv) |
 | `make cases` | the model's self-check, then the bench vectors in tests/cases/ regenerated from the reference model |
 | `make place` | synthesis, floorplan and placement |
 | `make signoff` | every stage from synthesis to GDS, the hand-off views, the full sign-off run and the project's own checks, including those of the views (name the run with `HUB_RUN=`) |
@@ -422,16 +531,19 @@ platform, Yosys, Verilator, Icarus Verilog, KLayout and Python 3.
 | `make ci-check`, `make check-slices`, `make check-targets` | floorplan, scan and pin checks; slice registers within 1 um; SLVT share and clock trees |
 | `make four-state`, `make scan-shift` | four-state Icarus simulation after reset, and a shift through every scan chain, on the final netlist |
 | `make check-spares` | every spare against its placement table, and each register's distance to a full island of its domain (also in `make ci-check`) |
-| `make metal-eco ECO=NAME ECO_CHANGE=FILE`, `make eco-dryrun` | a metal-only ECO on the released database with spare cells, and the dry run of runs/eco-1/ with its sign-off |
-| `make metal-eco-finish ECO=NAME`, `make eco-dryrun-checks` | the ECO stage from after its change phase (report, timing, hold repair, GDS, spare check), and the dry run's sign-off, shift simulation and chain check, each on its own |
-| `make eco-markers-test` | the test of the ECO stage's split of the router's markers, on markers copied from the dry run |
-| `make eco-copy`, `make eco-bench` | release 1.3's patches applied to a copy in build/eco/map-saturation, and its design and bench checks |
-| `make eco-synth`, `make eco-change`, `make eco-taps` | the patched RTL through the release's synthesis; the change file from the added logic and its checked bindings; the tapped nets' driver and slack at SS and FF |
-| `make eco-layout`, `make eco-checks`, `make eco-signoff` | the stage with release 1.3's change; its sign-off and project checks; both after the patched copy and synthesis |
-| `make eco-stage-test` | the test of the ECO stage's change-file reading, checks and mapping order |
-| `make eco-regs-equiv-change`, `make eco-regs-equiv` | SAT proof of the next states of the registers that release 1.3 adds or feeds, against the patched RTL's synthesized netlist, with the change applied to the released netlist and on the ECO's final netlist |
-| `make eco-layout ECO_PREVIEW=1`, `make eco-crossing-check`, `make eco-picture` | the change mapped and its setup paths reported with placement parasitics, without routing; the crossing entry against the stage's mapping; the ECO's layout picture with the used spares |
+| `make check-sync-flavour`, `make check-sync-flavour-damage` | every synchronizer stage of the final netlist at its synthesized flavour, and the same check on a copy with one stage at RVT, which it must fail |
+| `make check-handoff-sdc-damage` | the hand-off SDC check on the flow's own SDCs, which it must fail |
+| `make metal-eco ECO=NAME ECO_CHANGE=FILE` | a metal-only ECO on the released database with spare cells |
+| `make metal-eco-finish ECO=NAME` | the ECO stage from after its change phase (report, timing, hold repair, GDS, spare check) |
+| `make eco-markers-test`, `make eco-stage-test` | the tests of the ECO stage's split of the router's markers and of its change-file reading, checks and mapping order |
 | `make spare-sizing` | the representative change mapped to the spare islands' cell kinds |
+
+The files of release 1.3's metal-only change (eco/map-saturation/, flow/eco_patch.mk,
+signoff/hubnerite-map-saturation.toml) and of the ECO stage's dry run (runs/eco-1/, `make
+eco-dryrun`) stay in the tree as release 1.3 used them. They patch and change release 1.2's
+tree and database, so neither `make signoff` nor CI runs them, and `make eco-dryrun`, which
+still names the dry run, fails on this tree's database. They run at commit abc88dd, where
+`make signoff` rebuilds release 1.2 and then release 1.3.
 
 ## Documents
 
