@@ -1115,4 +1115,8 @@ scripts/check_slices.tcl holds every slice register to 1 um of its scripted
 site, scripts/check_targets.py holds the SLVT share and the clock trees to
 their budgets from the flow's reports, and scripts/check_floorplan.tcl holds
 the outline, keep-outs, pin edges and bus order, macro placement, layers and
-scan chains. ``make signoff`` runs all of them after the sign-off command.
+scan chains, and scripts/check_sync_flavour.py holds every synchronizer stage
+to its synthesized flavour. The hand-off checks read the delivered SDCs in a
+plain ``sta`` session with the sign-off installation hidden
+(scripts/check_handoff_sdc.sh). ``make signoff`` runs all of them after the
+sign-off command.
