@@ -410,7 +410,7 @@ figures that differ are in the table above.
 | target | requirement | measured | source |
 |---|---|---|---|
 | function | bit-exact against the model on the five-frame run | all eleven bench runs pass, every output beat compared, on the RTL and on the synthesized and final netlists | sign-off bench, gatesim |
-| cycles per block and reference | at most 280 | 261 | sign-off bench (`case=workload`) |
+| cycles per block and reference | at most 280 | 261: the cycles from the first input beat of the run's first search to the last output beat of its last search, over the sum of blocks times references of its searches | sign-off bench (`case=workload`) |
 | search lanes | 16 planned, 12 to 32 accepted | 16 (`LANES`, nearest 50,000 cells) | doc/plan.rst |
 | standard cells | about 50,000 (estimate) | 49,321 after synthesis, 52,718 placed and routed | sign-off size, placement |
 | 4K frame rate | at least 60 frames/s | 8,160 x 4 x 261 cycles = 8.52 M, 117 frames/s (derived) | `case=workload` |
