@@ -80,6 +80,11 @@ proc hub_swap {inst master} {
 # Threshold-voltage recovery, ahead of the repairs (report 5_5_vt_recover.txt)
 source $::env(HUB_FLOW_DIR)/vt_recover.tcl
 
+# The repairs time on one thread. With eight, the hold pass's path search after the setup pass's
+# swaps stopped twice on an assertion in OpenSTA's edge table (TableBlock<Edge>, signal 6) in the
+# clean build route-19, a crash that the tool's own reports tie to its threads.
+sta::set_thread_count 1
+
 # Setup: cells on failing paths one step faster, pass by pass
 set swaps(setup) 0
 for {set pass 1} {$pass <= 12} {incr pass} {
