@@ -68,6 +68,14 @@ proc hub_path_cells {path_end} {
     return $cells
 }
 
+# The cells of every path, read before any swap
+# A swap edits the netlist, after which OpenSTA's path ends from the same search are stale: reading
+# the second of two paths after the first one's swaps crashed the session (signal 6 and 11 in
+# route-19). The decisions still follow path by path on the timing of the moment.
+proc hub_paths_cells {paths} {
+    return [lmap path $paths {hub_path_cells $path}]
+}
+
 proc hub_slvt_share {} {
     set mix [hub_cell_mix]
     return [expr {double([dict get $mix SLVT]) / [dict get $mix cells]}]
@@ -79,11 +87,6 @@ proc hub_swap {inst master} {
 
 # Threshold-voltage recovery, ahead of the repairs (report 5_5_vt_recover.txt)
 source $::env(HUB_FLOW_DIR)/vt_recover.tcl
-
-# The repairs time on one thread. With eight, the hold pass's path search after the setup pass's
-# swaps stopped twice on an assertion in OpenSTA's edge table (TableBlock<Edge>, signal 6) in the
-# clean build route-19, a crash that the tool's own reports tie to its threads.
-sta::set_thread_count 1
 
 # Setup: cells on failing paths one step faster, pass by pass
 set swaps(setup) 0
@@ -97,8 +100,8 @@ for {set pass 1} {$pass <= 12} {incr pass} {
     }
     set changed 0
     set done [dict create]
-    foreach path $paths {
-        foreach inst [hub_path_cells $path] {
+    foreach cells [hub_paths_cells $paths] {
+        foreach inst $cells {
             if {[dict exists $done [$inst getName]]} continue
             dict set done [$inst getName] 1
             set faster [hub_flavour [$inst getMaster] 1]
@@ -121,8 +124,8 @@ for {set pass 1} {$pass <= 12} {incr pass} {
         -group_path_count 1000 -endpoint_path_count 1]
     if {![llength $paths]} break
     set changed 0
-    foreach path $paths {
-        foreach inst [hub_path_cells $path] {
+    foreach cells [hub_paths_cells $paths] {
+        foreach inst $cells {
             set slower [hub_flavour [$inst getMaster] -1]
             if {$slower eq ""} continue
             set output [lindex [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] 0]
