@@ -12,8 +12,10 @@ content and dates, so that the unchanged placement was kept. The sign-off
 ran at commit 247a809, which holds its record rows. The first hand-off in
 that run crashed (below), so ``make handoff-views`` and ``make
 handoff-checks`` ran again on the same database at that commit, with only
-documents uncommitted. The clean run route-19 repeats the whole build from a
-fresh clone.
+documents uncommitted. Its ECO stage read stale OpenSTA path ends, as
+route-19 later showed, and passed that point by chance; the clean run
+route-19 repeats the whole build from a fresh clone with that mended and
+gives the same netlist and views.
 
 .. image:: route-18.png
    :alt: routed layout of route-18

@@ -239,3 +239,15 @@ route-1 are the flow's own; those of route-2, route-3 and route-5 onwards are si
      - 0
      - DRC and LVS clean beyond the stock markers
      - 8,023
+   * - `route-19 <route-19.rst>`_
+     - clean ``make signoff`` of release 1.4 from a fresh clone of commit
+       247a809, updated to commit 873a924 after its ECO stage crashed three
+       times on stale path ends: SIGNOFF PASS hubnerite, 28 passed, record
+       17 of 17, every project check and the hand-off checks passed;
+       netlist and views equal to route-18's
+     - +10.3
+     - 0
+     - +6.1 ps at FF
+     - 0
+     - DRC and LVS clean beyond the stock markers
+     - 8,023
